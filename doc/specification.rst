@@ -1,0 +1,200 @@
+Goldsinny-NNC specification
+===========================
+
+Goldsinny-NNC classifies the leading cluster of one calorimeter region on every bunch crossing of the Level-1 calorimeter trigger. The trigger ASIC holds 24 instances, one per region. A crossing (40.08 MHz) lasts 27 core cycles at 1.082 GHz. In that time the block takes 200 tower codes on eight lanes, calibrates them through per-lane tables, stores the frame, finds the highest local maximum among the central 3 x 3 positions, runs the 8 x 8 x 2 window around it through a hidden layer of H neurons and an output neuron, and sends one 48-bit decision east. The decision leaves a fixed 32 cycles after the last tower word.
+
+The block is hardened flat on ASAP7 as one level, ``goldsinny_nnc``, with about 52,000 standard cells and ten SRAM macros. The ports, registers and the outcome of every collision are in the interface note. The trigger setting, the tower transfer tables, the local-maximum clustering and the broadcast MAC array follow *Fast triggering in high-energy physics experiments using hardware neural networks* (sections on the calorimeter trigger and on the neural network hardware). Unlike the serial arithmetic described there, every operation here is parallel two's complement.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - loads
+   * - ``clk``
+     - 0.924 ns
+     - input port, north edge centre
+     - every datapath register, about 60 clock gates, all ten SRAMs
+   * - ``axi_clk``
+     - 1.848 ns
+     - input port, south edge, ``clk``/2 from the chip's divider
+     - AXI slave only
+
+Both clocks are created at their ports with a common zero phase and are timed together, so every path between them is a single-cycle path of 0.924 ns between their nearest edges. There is no asynchronous input and no synchronizer. The core cannot tell which ``clk`` edge is also an ``axi_clk`` edge, so only levels and held data cross between them, under a four-phase request and acknowledge with one access in flight.
+
+The chip must deliver ``clk`` and ``axi_clk`` to the block's pins within 25 ps of each other. The block adds those 25 ps to the setup and hold uncertainty of every path between the two clocks. An unbudgeted skew of 30 ps would otherwise turn a request path padded to zero hold slack into a 22 ps hold miss that no block-level or Liberty-level timing run can see.
+
+``rst_n`` resets the core through two registers, and the AXI side watches the port directly, so AXI READY closes no later than the edge at which the core enters reset. ``axi_rst_n`` resets the AXI side alone, and the trigger keeps running with its configuration. Each reset alone, and the first access after each, is defined in the interface note.
+
+Two timing modes are signed off:
+
+- ``func``: ``clk`` at 0.924 ns, ``axi_clk`` at 1.848 ns, ``scan_en`` held at 0. At-speed capture is covered here.
+- ``shift``: both clocks at 10 ns (100 MHz), ``scan_en`` held at 1.
+
+Data flow
+---------
+
+Tower *t* = 8c + l arrives on lane *l* in frame cycle *c*, in layer t/100, row (t mod 100)/10 and column t mod 10. Each lane registers its word, reads its 256 x 32 table SRAM with the raw code as address, picks the byte that the table select names and registers the 8-bit ET. A word whose valid bit is low gives ET 0.
+
+The tower store holds two frames of 200 x 8 bits in flip-flops. Lane *l* always writes towers with t mod 8 = l, so each flop has one data source, and a write is one clock-gated group of 64 flops per buffer and frame cycle (50 groups). Each accepted frame writes the buffer that the last complete frame did not use. A restarted frame after a cut reuses its buffer.
+
+Frame context
+~~~~~~~~~~~~~
+
+Up to three crossings are in flight at 25-cycle spacing: one arriving, one in the window read and one in the output layer. No stage reads a live configuration register or counter. At frame acceptance the core captures a frame context for the frame's buffer: weight set, seed threshold, score threshold and crossing number. The clusterer and the window read use the buffer and the values named in that context. At the start of the window read the context passes to a window context, joined by position, cluster ET and the found flag. In cycle 28 it passes to an output context, which the output layer reads.
+
+The crossing number counts every ``tower_frame`` that the core has seen since reset, before the frame's own. Counting only accepted frames would let instances whose run bits were set at different times, or which saw a late frame start, label one crossing differently at the global merger.
+
+Schedule and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which a frame's last tower word is on the ports. A stage listed in cycle *n* loads its registers at the edge that starts cycle *n*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - stage
+   * - 1
+     - lane input register, frame control decision
+   * - 2
+     - table SRAM read with the code as address
+   * - 3
+     - byte select by the delayed table select, ET register
+   * - 4
+     - tower store write of the frame's last group
+   * - 5
+     - EM + HAD sums of the 5 x 5 positions around the centre
+   * - 6
+     - neighbour compares and seed threshold, maximum flags
+   * - 7 to 8
+     - argmax over 9 candidates and 3 x 3 cluster sums, window origin
+   * - 9 to 24
+     - window read, one group of 8 ETs per cycle
+   * - 10 to 25
+     - ET and weight registers beside each MAC half
+   * - 11 to 26
+     - products, each pair of products reduced
+   * - 12 to 27
+     - four pair sums and the accumulator (preloaded with the bias)
+   * - 28
+     - ReLU, per-neuron shift, saturation to 8 bits
+   * - 29 to 30
+     - output-layer products and score sum
+   * - 31
+     - threshold compare, result assembly
+   * - 32
+     - ``dec_result`` register
+
+The latency is therefore 32 cycles, three below the limit of 35, and the same on every crossing because no stage waits on data. The three spare cycles were kept for stages that timing closure might need. The window read occupies cycles 9 to 24, so the next frame into the same buffer, whose first word is written at cycle 30 at the tightest 25-cycle spacing, never overwrites a window being read. One window passes through the MAC array at a time.
+
+Clusterer
+~~~~~~~~~
+
+Candidates are the positions (r, c) with r and c from 3 to 5, index p = 3(r-3) + (c-3). With S = EM + HAD (9 bits, at most 510), a candidate is a maximum when S exceeds the seed threshold, is strictly greater than the three positions in row r-1 and the one at (r, c-1), and is greater than or equal to the three in row r+1 and the one at (r, c+1). Each adjacent pair is compared once with opposite senses, so at most one of two neighbours is a maximum and one comparator serves both. The highest maximum wins, and ties go to the lowest p. Non-adjacent candidates can tie.
+
+The window origin is (r-3, c-3), so the 8 x 8 window always lies inside the 10 x 10 region. The cluster ET is the sum of S over the 3 x 3 positions around the maximum, at most 4,590, saturated at 1023. With no maximum the centre window, origin (1, 1), is read anyway to keep the latency fixed, and score, cluster ET and pass are reported as 0 with position 15. Only rows 2 to 6 and columns 2 to 6 are needed, so the clusterer reads 50 store positions.
+
+Window read
+~~~~~~~~~~~
+
+Group k (0 to 15) holds layer k/8, window row k mod 8 and window columns 0 to 7. Read port j delivers window column j. Because the origin column is 0 to 2, port j selects among store columns j to j+2 of ten rows, two layers and two buffers: a 120-to-1 multiplexer of 8 bits instead of a 200-to-1 port.
+
+MAC array
+~~~~~~~~~
+
+The array has H rows of 8 columns. In group k, window ET j is MAC input n = 8k + j and is multiplied by weight W[i][n] in row i. Each row sums 128 products over 16 cycles.
+
+Two 64 x 256 SRAMs hold four weight sets of 16 words, at word address 16 x set + k. SRAM 0 holds columns 0 to 3 and SRAM 1 columns 4 to 7, with row i and column j at bits 32i + 8(j mod 4) + 7 down to 32i + 8(j mod 4). Both SRAMs therefore serve every H from 4 to 8, and each half of the array reads only its own SRAM.
+
+Widths:
+
+- ET is unsigned 8-bit and weights are INT8, so a product lies in [-32,640, 32,385] and a pair sum in [-65,280, 64,770], which fits 17 bits.
+- A row sum of 128 products lies in [-4,177,920, 4,145,280]. With the 16-bit bias the accumulator stays inside [-4,210,688, 4,178,047], well within 24 bits, so it never overflows.
+- The hidden value is ReLU, then an arithmetic right shift by the neuron's 5-bit shift (0 to 31, truncating), then saturation to 0 to 255.
+
+The product stage sets the clock. Launching the ET from a central register, broadcasting it across the array, forming four products and reducing them in one cycle needs about 1,000 ps in LVT at the slow corner. So each MAC half has its own ET and weight registers beside its multipliers, cycle 11 reduces only pairs of products, and cycle 12 adds the four pair results and the accumulator.
+
+Output layer
+~~~~~~~~~~~~
+
+The score is the sum of H products of hidden value and INT8 output weight. Its magnitude is at most 8 x 255 x 128 = 261,120, so 20 bits suffice for H up to 8. Pass is score greater than the score threshold (signed) with a maximum found.
+
+Size and H
+----------
+
+H is a top-level parameter, planned at 6 and allowed from 4 to 8. The window rate stays one window per 16 cycles for every H. After the first synthesis H is set to the value whose logic-cell count lies nearest 52,000. The plan's estimates are 30,000 cells for the MAC array, 13,000 for the tower store, 3,000 for the clusterer, 2,000 for the lanes, 2,000 for the output layer and 2,000 for control and configuration. The counts for each H synthesized are in the runs table.
+
+Configuration
+-------------
+
+The AXI4-Lite port on ``axi_clk`` forwards each access to the register file in the core over the four-phase handshake. CONTROL holds the run bit and the weight set, and the two thresholds may be written at any time because they are sampled at frame start. Neuron registers, tables and weights may be written only with the run bit clear and no crossing in flight. A weight word is assembled in a 256-bit staging register and written by its last slice. The register map is in the interface note.
+
+Floorplan
+---------
+
+The outline is a rectangle with width to height of 1.5 to 1. It is sized so that the placed design, with scan flops, taps and macros, starts at 52% utilization of the core, which is the figure the placement check reads. Scan flops add 0.073 um\ :sup:`2` per flop and taps about 170 um\ :sup:`2` over the first synthesis. The macros take 5,921 um\ :sup:`2` (eight 8.36 x 42 um and two 33.25 x 46.8 um). The outline is computed by the floorplan stage from the synthesized area and is fixed at RTL freeze.
+
+Data flows west to east along the middle of the block:
+
+- West edge: tower pins, lanes 0 to 3 in the upper half and 4 to 7 in the lower half. The eight table SRAMs stand in two rows in the western third, lanes 0 to 3 along the north edge and 4 to 7 along the south edge. Neighbouring macros are mirrored (MY and R0) so that two macros face one pin channel, wide enough for the hold buffers that fakeram pins need.
+- Middle band, west and centre: the tower store, with its write groups next to the lanes and its read multiplexers facing east, and the clusterer beside its central rows.
+- Centre: the two weight SRAMs, SRAM 0 on the north edge and SRAM 1 on the south edge, pins facing east toward the MAC array. The gap between them carries the ET broadcast.
+- East: MAC columns 0 to 3 of every row in the north half next to SRAM 0, and columns 4 to 7 in the south half next to SRAM 1. Row accumulators, activation and the output layer lie on the middle line, and the decision register against the east edge.
+- South edge centre: the AXI interface and register file, with the staging register toward the weight SRAMs.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals use M1 to M7. The top reserves a third of the M7 tracks for chip trigger buses that cross the block north to south. We keep them free with M7 routing blockages in evenly spaced vertical stripes across the width. The global router already removes blocked tracks from its capacity, so M7 keeps the platform's layer adjustment and gets no further cut. The hand-off LEF is written with the stripes cut out of its M7 obstruction, and a check reads the stripes back from the LEF.
+
+Power grid
+~~~~~~~~~~
+
+Power is on M8 and M9. The standard-cell rails on M1 and M2 are joined by via stacks to an M8 (horizontal) and M9 (vertical) mesh, and the block's supply pins are its M9 straps. No power via lands on a reserved M7 stripe. A first estimate of rail and via-stack resistance gives 1.9% static drop at an M9 pitch of 30 um per net over logic and 3.0% at 40 um, so the pitch over logic is 30 um or less. A strap of each net crosses every macro, which is joined from its M4 supply pins to the mesh over its own area. For static IR drop each 256 x 32 SRAM counts 2.0 mW and each 64 x 256 SRAM 4.5 mW, read every cycle. The limit is 3% per rail for this block's own drop. The chip's drop from bumps to the block's pins comes on top and is budgeted by the chip.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` drives about 6,000 registers, about 60 clock gates and the ten SRAM clock pins. The SRAMs hang on the register tree rather than on a separate macro tree, so that their clock arrives with the flops'. ``axi_clk`` has its own small tree from the south edge, balanced to the insertion delay of the ``clk`` tree, because a 200 ps difference would need about 150 ps of hold padding on every path between them. Skew at the port registers stays within 5% of the period of the mean arrival.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind one wrapper. They cover the tower store groups, the MAC pipeline (idle 11 of 27 cycles), the weight staging register, the register file and the clusterer. The test enable is ``scan_en``. Every gate that covers flops with a reset has the reset in its enable, and control state stays on the ungated clock so that a synchronous reset always reaches it.
+
+Scan and cell mix
+~~~~~~~~~~~~~~~~~
+
+The design is full scan. The flow maps flops to DFFHQN cells, swaps them to SDFH scan flops and stitches seven chains on ``clk`` and one on ``axi_clk`` by location. SDFH has only a QN output, so each chain inverts at every stage, and the shift simulation expects that.
+
+Cells are LVT by default. SLVT may be used for at most 25% of the cells. The product stage is the one most likely to need it, which is why its depth is held to pairs of products.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - core clock
+     - 0.924 ns (1.082 GHz) at SS, 0.63 V, 100 C, with 5% OCV; hold also at FF
+   * - uncertainty
+     - 28 ps setup, 8 ps hold; 25 ps more between ``clk`` and ``axi_clk``
+   * - port budgets
+     - towers 425 ps input, decision 470 ps output, AXI 850 ps input and output
+   * - latency
+     - 32 cycles, at most 35, identical on every crossing
+   * - throughput
+     - one decision per crossing at 27-cycle spacing
+   * - outline
+     - 1.5:1 rectangle, 52% starting utilization
+   * - layers
+     - signals M1 to M7 with a third of M7 reserved, power M8 and M9
+   * - cell mix
+     - SLVT at most 25% of cells
+   * - static IR drop
+     - at most 3% per rail
