@@ -149,7 +149,7 @@ AWREADY, WREADY and ARREADY are registered. Each is high while its channel holds
 
 One access at a time goes to the core. When the request path is free, a held write with both AW and W is sent first. Otherwise a held read is sent. A write and a read accepted on the same edge, or held together, are performed in that order, so a read of the address just written returns the new value.
 
-The access timing, with *A* the ``axi_clk`` edge at which the last of the transfer's address and data handshakes completed and the request path was free:
+A transfer is sent at the first ``axi_clk`` edge after the one at which its last address or data handshake completed, or later if the request path is still busy with the previous access. The access timing, with *A* the ``axi_clk`` edge at which the transfer is sent:
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +170,7 @@ The access timing, with *A* the ``axi_clk`` edge at which the last of the transf
    * - A+6
      - response of a table or weight access on B or R
 
-When a transfer has to wait for the request path, *A* is the ``axi_clk`` edge at which it is sent, which is at least six ``clk`` edges after the previous access's *A*.
+So a register access accepted at edge *T* with a free request path has *A* = *T* + 2 and its response at *T* + 6. Consecutive accesses are sent at least six ``clk`` edges apart.
 
 Responses are OKAY (0), SLVERR (2) and DECERR (3). RDATA is 0 with an error. BRESP, RRESP and RDATA are 0 in every cycle in which their VALID is low.
 
@@ -208,7 +208,7 @@ Addresses are byte addresses. Bits 1:0 of an address are ignored. Registers hono
      - weight SRAM s (0, 1), word w (0 to 63), slice q (0 to 7)
      - run 0 and idle; writes need WSTRB 0xF
 
-Unused register bits read 0. H is 6 in this design, so neuron registers exist at 0x0100 to 0x0114. Every other address answers DECERR and has no effect.
+Unused register bits read 0. H is 8 in this design, so neuron registers exist at 0x0100 to 0x011C. Every other address answers DECERR and has no effect.
 
 Busy is 1 from the edge at which a frame is accepted until its decision has been shown, and while any other accepted frame is in flight. Idle means busy is 0.
 

@@ -128,7 +128,45 @@ The score is the sum of H products of hidden value and INT8 output weight. Its m
 Size and H
 ----------
 
-H is a top-level parameter, planned at 6 and allowed from 4 to 8. The window rate stays one window per 16 cycles for every H. After the first synthesis H is set to the value whose logic-cell count lies nearest 52,000. The plan's estimates are 30,000 cells for the MAC array, 13,000 for the tower store, 3,000 for the clusterer, 2,000 for the lanes, 2,000 for the output layer and 2,000 for control and configuration. The counts for each H synthesized are in the runs table.
+H is a top-level parameter, planned at 6 and allowed from 4 to 8, and set to 8. The window rate stays one window per 16 cycles for every H. After the first synthesis H is set to the value whose logic-cell count lies nearest 52,000. The plan's estimates are 30,000 cells for the MAC array, 13,000 for the tower store, 3,000 for the clusterer, 2,000 for the lanes, 2,000 for the output layer and 2,000 for control and configuration. The first synthesis (ORFS, slow corner, LVT) gave these counts, buffers included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - plan
+     - H = 4
+     - H = 8
+   * - lanes
+     - 2,000
+     - 824
+     - 824
+   * - tower store
+     - 13,000
+     - 8,775
+     - 8,775
+   * - clusterer
+     - 3,000
+     - 5,389
+     - 5,368
+   * - MAC array
+     - 30,000
+     - 14,412
+     - 28,689
+   * - output layer
+     - 2,000
+     - 2,166
+     - 3,902
+   * - control and configuration
+     - 2,000
+     - 3,992
+     - 4,456
+   * - total
+     - 52,000
+     - 35,567
+     - 52,023
+
+The MAC array and output layer grow linearly with H, so H = 6 gives about 43,800 and H = 7 about 47,900. H is therefore 8, which uses the full 256-bit width of both weight SRAMs. The clusterer is larger than planned because the rule needs 52 neighbour comparators, 9 threshold comparators and 24 three-input adders, while the store is smaller because its read ports share one column reduction between three ports.
 
 Configuration
 -------------

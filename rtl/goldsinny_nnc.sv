@@ -1,6 +1,6 @@
 // Neural cluster classifier for one calorimeter trigger region.
 module goldsinny_nnc #(
-    parameter int H = 6
+    parameter int H = 8
 ) (
     input  logic        clk,
     input  logic        rst_n,
