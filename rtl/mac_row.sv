@@ -1,4 +1,4 @@
-// One hidden neuron: eight products per group, window accumulation and activation.
+// One hidden neuron, from eight products per group to its activated value.
 module mac_row (
     input  logic [1:0]  pair_clk,    // gated, one per half
     input  logic        sum_clk,     // gated
@@ -59,8 +59,7 @@ module mac_row (
                 multiplicand = weight[16*p + 8*m +: 8];
                 for (int i = 0; i < 8; i++) begin
                     logic [7:0] partial;
-                    partial = multiplicand & {8{multiplier[i]}};
-                    partial[7] = ~partial[7];
+                    partial = (multiplicand & {8{multiplier[i]}}) ^ 8'h80;
                     row[8*m + i] = {9'd0, partial} << i;
                 end
             end

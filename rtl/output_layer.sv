@@ -1,4 +1,4 @@
-// Output neuron: score over the hidden layer, threshold compare and the decision register.
+// Output neuron that scores the hidden layer and registers the decision.
 module output_layer #(
     parameter int H = 6
 ) (
@@ -91,8 +91,7 @@ module output_layer #(
                 multiplicand = 2*p + m < H ? output_weight[8 * (2*p + m) +: 8] : 8'd0;
                 for (int i = 0; i < 8; i++) begin
                     logic [7:0] partial;
-                    partial = multiplicand & {8{multiplier[i]}};
-                    partial[7] = ~partial[7];
+                    partial = (multiplicand & {8{multiplier[i]}}) ^ 8'h80;
                     row[8*m + i] = {9'd0, partial} << i;
                 end
             end
