@@ -99,6 +99,7 @@ module nnc_control (
         end
     end
 
+    // Loaded at every acceptance and read only while receiving, so it has no reset.
     always_ff @(posedge clk) begin
         if (accept)
             frame_position <= 5'd1;
@@ -148,7 +149,7 @@ module nnc_control (
 
         clock_gate u_context_gate (
             .clk         (clk),
-            .enable      (accept & (next_buffer == buffer[0])),
+            .enable      (accept & (next_buffer == 1'(buffer))),
             .test_enable (scan_en),
             .gated_clk   (context_clk)
         );
