@@ -1,0 +1,152 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+.PHONY: all
+all: flow check-floorplan
+
+# ==========================================================================
+# FLOW
+# ==========================================================================
+# Every stage reruns when the content of its inputs changes. A stamp holds a
+# hash of the input files and settings, and is rewritten only when that hash
+# changes, so file dates alone never trigger a stage.
+
+# Optional top parameter, for example H=8. Empty keeps the RTL default, and
+# any other value builds into its own folder. TRIAL names a folder for a
+# synthesis experiment, with its settings on the command line, for example
+# make flow TRIAL=flat SYNTH_HIERARCHICAL=0
+H ?=
+TRIAL ?=
+
+FLOW_DIR := build/flow$(if $(H),/h$(H))$(if $(TRIAL),/$(TRIAL))
+VARIANT  := $(if $(H),h$(H),base)$(if $(TRIAL),_$(TRIAL))
+THREADS  := 8
+
+# DFFHQx4 has no scan twin. RVT is read for the ICGx1 clock gates only, so
+# that the logic maps to LVT.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+RTL_FILES  := $(sort $(wildcard rtl/*.sv))
+FLOW_TCL   := flow/load.tcl
+FUNC_SDC   := flow/func.sdc
+ORFS_WORK  := build/flow/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/goldsinny_nnc/$(VARIANT)
+ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/goldsinny_nnc/$(VARIANT)
+
+ORFS_MAKE = cd $(ORFS_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
+	FLOW_VARIANT=$(VARIANT) NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	$(if $(H),H=$(H))
+
+OPENROAD = env FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	openroad -no_init -no_splash -exit -threads $(THREADS)
+
+TIME = /usr/bin/time -f 'Stage time %e s, peak memory %M kB'
+
+# $(call stamp,FILES,SETTINGS)
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(2)'; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $@) changed"; fi
+endef
+
+# $(call stage,SCRIPT,LOG)
+define stage
+@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+$(TIME) -o $(FLOW_DIR)/logs/$(2).time $(OPENROAD) $(1) > $(FLOW_DIR)/logs/$(2).log 2>&1 \
+	|| { tail -20 $(FLOW_DIR)/logs/$(2).log; exit 1; }
+@cat $(FLOW_DIR)/logs/$(2).time
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: flow synth floorplan pdn scan-swap place-global scan-stitch place-detail report-placed ci-flow
+flow: report-placed
+synth: $(FLOW_DIR)/1_synth.odb
+floorplan: $(FLOW_DIR)/2_1_floorplan.odb
+pdn: $(FLOW_DIR)/2_2_pdn.odb
+scan-swap: $(FLOW_DIR)/2_3_scan_swap.odb
+place-global: $(FLOW_DIR)/3_1_place_global.odb
+scan-stitch: $(FLOW_DIR)/3_2_scan_stitch.odb
+place-detail: $(FLOW_DIR)/3_3_place_detail.odb
+report-placed: $(FLOW_DIR)/reports/placed_func.rpt
+
+# CI runs the flow through placement and holds the result to the floorplan
+# and scan targets.
+ci-flow: place-detail check-floorplan
+
+# Synthesis (ORFS)
+$(FLOW_DIR)/stamps/1_synth: $(RTL_FILES) flow/config.mk $(FUNC_SDC) FORCE
+	$(call stamp,$(RTL_FILES) flow/config.mk $(FUNC_SDC),$(H) $(VARIANT) $(DONT_USE_CELLS))
+
+$(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/stamps/1_synth
+	@mkdir -p $(ORFS_WORK) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(ORFS_MAKE) clean_synth > /dev/null
+	$(TIME) -o $(FLOW_DIR)/logs/1_synth.time bash -c "$(ORFS_MAKE) synth" > $(FLOW_DIR)/logs/1_synth.log 2>&1 \
+		|| { tail -30 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
+	@cat $(FLOW_DIR)/logs/1_synth.time
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
+	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_DIR)/reports/synth_stat.txt
+	SYNTH_ODB=$@ openroad -no_init -no_splash -exit flow/report_synth.tcl \
+		| grep -A20 '^unit' > $(FLOW_DIR)/reports/synth_units.rpt
+	@cat $(FLOW_DIR)/reports/synth_units.rpt
+
+# Floorplan: outline, macros, pins, M7 stripes, taps
+$(FLOW_DIR)/stamps/2_1_floorplan: $(FLOW_DIR)/1_synth.odb flow/floorplan.tcl $(FLOW_TCL) $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/stamps/2_1_floorplan
+	$(call stage,flow/floorplan.tcl,2_1_floorplan)
+
+# Power grid
+$(FLOW_DIR)/stamps/2_2_pdn: $(FLOW_DIR)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_TCL) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/2_2_pdn.odb: $(FLOW_DIR)/stamps/2_2_pdn
+	$(call stage,flow/pdn.tcl,2_2_pdn)
+
+# Scan flop swap
+$(FLOW_DIR)/stamps/2_3_scan_swap: $(FLOW_DIR)/2_2_pdn.odb flow/scan_swap.tcl $(FLOW_TCL) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/2_3_scan_swap.odb: $(FLOW_DIR)/stamps/2_3_scan_swap
+	$(call stage,flow/scan_swap.tcl,2_3_scan_swap)
+
+# Global placement
+$(FLOW_DIR)/stamps/3_1_place_global: $(FLOW_DIR)/2_3_scan_swap.odb flow/place_global.tcl $(FLOW_TCL) $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/3_1_place_global.odb: $(FLOW_DIR)/stamps/3_1_place_global
+	$(call stage,flow/place_global.tcl,3_1_place_global)
+
+# Scan stitch by location
+$(FLOW_DIR)/stamps/3_2_scan_stitch: $(FLOW_DIR)/3_1_place_global.odb flow/scan_stitch.tcl $(FLOW_TCL) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/3_2_scan_stitch.odb: $(FLOW_DIR)/stamps/3_2_scan_stitch
+	$(call stage,flow/scan_stitch.tcl,3_2_scan_stitch)
+
+# Detailed placement
+$(FLOW_DIR)/stamps/3_3_place_detail: $(FLOW_DIR)/3_2_scan_stitch.odb flow/place_detail.tcl $(FLOW_TCL) $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/3_3_place_detail.odb: $(FLOW_DIR)/stamps/3_3_place_detail
+	$(call stage,flow/place_detail.tcl,3_3_place_detail)
+
+# Placed timing at the slow corner
+$(FLOW_DIR)/stamps/3_4_report_placed: $(FLOW_DIR)/3_3_place_detail.odb flow/report_placed.tcl $(FLOW_TCL) $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/reports/placed_func.rpt: $(FLOW_DIR)/stamps/3_4_report_placed
+	$(call stage,flow/report_placed.tcl,3_4_report_placed)
+
+# ==========================================================================
+# CHECKS
+# ==========================================================================
+
+.PHONY: check-floorplan
+check-floorplan: $(FLOW_DIR)/3_3_place_detail.odb
+	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl

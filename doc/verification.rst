@@ -1,0 +1,65 @@
+Goldsinny-NNC verification
+==========================
+
+The block is verified against a bit-exact Python model of the specification and the interface note (``model/goldsinny_nnc.py``). The model works at the ports, cycle by cycle. It covers the lanes and tables, the store, the clusterer, the MAC array, the output layer, the frame, run, cut and context rules, crossing numbers, the register file with its SLVERR and DECERR rules, and both resets. It refuses to read an SRAM word or a staging slice that was never written, so every case programs what it uses.
+
+Cases
+-----
+
+``model/generate_cases.py`` writes the bench's inputs and expected outputs to ``tests/cases/``. Each file says that it is generated. The generator runs the model together with a copy of the bench's AXI master, so the expected handshake and response cycles match the bench. It recomputes every decision a second way and checks that each scenario reaches its intended outcome. ``python3 model/generate_cases.py --check`` regenerates into a temporary folder and compares byte for byte. It was seen to fail on a corrupted score, a wrong intended position, an unwritten table word and a stale case file.
+
+Testbench
+---------
+
+``tb/goldsinny_nnc_tb.sv`` instantiates the block with its default H and replays one case per run. It drives inputs at the falling edge of ``clk`` and checks every output in every cycle after reset:
+
+- ``dec_result`` is zero except in the expected cycle, where it equals the model's word, and the latency is 32 on every crossing.
+- Every BRESP, RRESP and RDATA, and that they are 0 while their VALID is low.
+- READY follows the channel state, including the closing and reopening edges around both resets.
+- AXI outputs change only on ``axi_clk`` edges, and a response is never withdrawn before its READY.
+
+A watchdog ends a run that stops making progress. ``scan_out`` is not checked, because after scan insertion it carries the chains and its functional value is not defined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - contents
+   * - ``workload``
+     - 110 crossings every 27 cycles with random towers and clusters. Prints the latency figures, cycles per decision and the window used for power.
+   * - ``context``
+     - weight-set and threshold changes between frames at 25 and 27 cycles (R1), CONTROL and threshold writes on the edges around a ``tower_frame``, run cleared mid-frame followed by an early ``tower_frame`` with run 0 (R4)
+   * - ``cuts``
+     - spacings of 25, 26, 27, 33, 60 and 100 cycles (R2), cuts at frame cycles 1, 2, 12, 23 and 24, back-to-back ``tower_frame``, crossing numbers and their wrap (R3, S1), ``tower_valid`` gaps
+   * - ``status``
+     - every STATUS bit set and cleared (R5), a write-1-to-clear on the edge of a frame cut and one edge either side (R6, S4), SLVERR while running and while busy, partial WSTRB on tables and weights
+   * - ``registers``
+     - every field and byte strobe, undecoded addresses, table and weight read-back, the staging register, AW, W and AR on one edge to one SRAM and one address (R9), back-pressure on B and R
+   * - ``cluster``
+     - the maximum at each of the nine positions, ties in every direction and between non-neighbours, no maximum, seed threshold edges, cluster ET saturation
+   * - ``arithmetic``
+     - all ETs 255, weights of -128 and 127, accumulators at their bounds, shifts 0 to 31, hidden saturation, score extremes and threshold edges
+   * - ``core_reset``
+     - ``rst_n`` alone during traffic with run set and a write and a read in flight (R7, R8), a two-cycle reset from an odd edge, a table write in flight, the first access and the first tower word after reset
+   * - ``axi_reset``
+     - ``axi_rst_n`` alone while decisions continue, transfers dropped before and after the core takes them, a new write in the first cycle after reset while a dropped SRAM write is pending (S3)
+
+Results
+-------
+
+All figures below are from ``signoff run signoff/goldsinny_nnc.toml --only lock,design,bench`` and ``--only coverage,mutants`` on commit 665c5e0 (runs of 21 December 2026).
+
+- All nine runs pass in 40 s of wall time. Latency is 32 cycles on every crossing, and the workload gives 27 cycles per decision.
+- Coverage is 100% of 401 lines and 100% of 117 branches.
+- Mutants: 28 of 30 caught over all modules (two others proved equivalent) and 19 of 20 in control logic (one set aside by rule).
+
+Survivors
+---------
+
+Each survivor was worked through by hand. None can change an output under any input sequence, so no test can catch it:
+
+- A clock pin inverted at the clusterer's argmax clock gate. The stage then loads half a cycle early from registers that have already settled, which only zero-delay simulation could tell apart from the design, and it cannot.
+- The write enable of store group 20 of buffer 1 stuck at 1, alone or with its buffer term. The extra write lands at edge 25 or later after the frame's last word, while the frame's last window read is at edge 24. Complete frames cannot come closer than 25 cycles, because a frame is 25 cycles long.
+
+Gate-level runs, the scan shift simulation and the four-state reset run belong to the sign-off run and are recorded there.
