@@ -150,3 +150,49 @@ $(FLOW_DIR)/reports/placed_func.rpt: $(FLOW_DIR)/stamps/3_4_report_placed
 .PHONY: check-floorplan
 check-floorplan: $(FLOW_DIR)/3_3_place_detail.odb
 	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+
+# ==========================================================================
+# RECORDS
+# ==========================================================================
+
+# Layout picture for the README and runs/, from the latest placed or routed
+# database. The offscreen view is reduced to 16 colours to keep it small.
+PICTURE_ODB ?= $(FLOW_DIR)/3_3_place_detail.odb
+
+.PHONY: picture
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(CURDIR)/build/layout.png \
+		openroad -no_init -no_splash -exit scripts/layout_picture.tcl > build/layout_picture.log 2>&1
+	convert build/layout.png -colors 16 -strip runs/layout.png
+
+# ==========================================================================
+# VERIFICATION AND SIGN-OFF
+# ==========================================================================
+
+SIGNOFF_CONFIG := signoff/goldsinny_nnc.toml
+SIGNOFF_CORES  := 8
+
+.PHONY: cases cases-check bench mutants early ci
+
+# Regenerate the bench cases from the model.
+cases:
+	python3 model/generate_cases.py
+
+# The committed cases equal the model's output.
+cases-check:
+	python3 model/generate_cases.py --check
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/mutants
+
+# Constraints and taps on the placed database, every mode and corner.
+early: $(FLOW_DIR)/3_3_place_detail.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_3_place_detail.odb -j $(SIGNOFF_CORES)
+
+# CI: the bench with coverage and mutants, the flow through detailed placement,
+# the early sign-off run and the floorplan check.
+ci:
+	python3 scripts/ci.py

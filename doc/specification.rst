@@ -35,6 +35,52 @@ Two timing modes are signed off:
 - ``func``: ``clk`` at 0.924 ns, ``axi_clk`` at 1.848 ns, ``scan_en`` held at 0. At-speed capture is covered here.
 - ``shift``: both clocks at 10 ns (100 MHz), ``scan_en`` held at 1.
 
+Port budgets, drivers and loads
+-------------------------------
+
+Port delays count from the mean clock arrival at the block's registers. The requirements fix the tower, decision and AXI budgets. We chose the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+     - reason
+   * - ``tower_*``
+     - ``clk``
+     - 425 ps
+     -
+     - deserializers adjacent to the west edge
+   * - ``dec_result``
+     - ``clk``
+     -
+     - 470 ps
+     - global merger across the die
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 850 ps
+     - 850 ps
+     - slow-control fabric
+   * - ``rst_n``
+     - ``clk``
+     - 462 ps
+     -
+     - half a core cycle for the chip's reset tree; the AXI side samples it too, on the related ``axi_clk``
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 924 ps
+     -
+     - half an ``axi_clk`` cycle
+   * - ``scan_*``
+     - ``clk``, chain 7 ``axi_clk``
+     - 462 ps (5 ns in ``shift``)
+     - 462 ps (5 ns in ``shift``)
+     - half a cycle in each mode
+
+Every input, clocks included, is driven by a ``BUFx4_ASAP7_75t_R`` standing for the chip's drivers. Every output carries 10 fF, and ``dec_result`` 20 fF for its first repeater and about 100 um of wire toward the global merger. Minimum delays are 0.
+
 Data flow
 ---------
 
@@ -128,7 +174,7 @@ The score is the sum of H products of hidden value and INT8 output weight. Its m
 Size and H
 ----------
 
-H is a top-level parameter, planned at 6 and allowed from 4 to 8, and set to 8. The window rate stays one window per 16 cycles for every H. After the first synthesis H is set to the value whose logic-cell count lies nearest 52,000. The plan's estimates are 30,000 cells for the MAC array, 13,000 for the tower store, 3,000 for the clusterer, 2,000 for the lanes, 2,000 for the output layer and 2,000 for control and configuration. The first synthesis (ORFS, slow corner, LVT) gave these counts, buffers included:
+H is a top-level parameter, planned at 6 and allowed from 4 to 8, and set to 8. The window rate stays one window per 16 cycles for every H. After the first synthesis H is set to the value whose logic-cell count lies nearest 52,000. The plan's estimates are 30,000 cells for the MAC array, 13,000 for the tower store, 3,000 for the clusterer, 2,000 for the lanes, 2,000 for the output layer and 2,000 for control and configuration. The first synthesis (ORFS, slow corner, LVT, run ``synth_trials`` in runs/) gave these counts, buffers included:
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +212,7 @@ H is a top-level parameter, planned at 6 and allowed from 4 to 8, and set to 8. 
      - 35,567
      - 52,023
 
-The MAC array and output layer grow linearly with H, so H = 6 gives about 43,800 and H = 7 about 47,900. H is therefore 8, which uses the full 256-bit width of both weight SRAMs. The clusterer is larger than planned because the rule needs 52 neighbour comparators, 9 threshold comparators and 24 three-input adders, while the store is smaller because its read ports share one column reduction between three ports.
+H = 6 gave 43,557 cells and H = 7 gave 48,222 (synthesis trials in the runs records). H is therefore 8, which uses the full 256-bit width of both weight SRAMs. The clusterer is larger than planned because the rule needs 52 neighbour comparators, 9 threshold comparators and 24 three-input adders, while the store is smaller because its read ports share one column reduction between three ports.
 
 Configuration
 -------------

@@ -15,6 +15,40 @@ sdc = ["flow/func.sdc"]
 name = "shift"
 sdc = ["flow/shift.sdc"]
 
+# PORTS
+# Budgets of the ports that the locked limits leave open, and the drivers and
+# loads of the specification (doc/specification.rst, Port drivers and loads).
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "dec_*"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.462]
+
+[[timing.port]]
+name = "axi_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.924]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.462]
+output_ns = [0.0, 0.462]
+
 # SRAMS
 [[macro]]
 name = "fakeram7_256x32"

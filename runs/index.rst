@@ -1,0 +1,48 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at the slow corner (SS, 0.63 V, 100 C) in mode ``func`` with the SDC's OCV derates and uncertainty. Before the clock tree, clocks are ideal and parasitics are estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+   * - :doc:`synth_trials`
+     - 3939eec
+     - synthesis, H = 4, 6, 7, 8
+     -
+     -
+     -
+     -
+     -
+     - 35,567 to 52,023
+     -
+   * - :doc:`place_h6`
+     - 665c5e0
+     - detailed placement, H = 6
+     - +63.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 43,557
+     - 51.9%
+   * - :doc:`place_h8`
+     - a8ae9e9
+     - detailed placement, H = 8
+     - +28.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 51,513 (54,855 placed)
+     - 51.93%
