@@ -1,7 +1,7 @@
 Goldsinny-NNC design review
 ===========================
 
-The plan was reviewed before design work by reviewers who had not written it and had only the requirements and the plan. Each finding below came with a failing case worked through the plan. A second set of cases (S1 to S4) was raised later against the plan and the requirements. The fix of each is in the specification and the interface note. The last column names the bench run (``+test=NAME`` of the top-level testbench) or run record that covers the finding.
+The plan was reviewed before design work by reviewers who had not written it and had only the requirements and the plan. Each finding below came with a failing case worked through the plan. A second set of cases (S1 to S4) was raised later against the plan and the requirements. Rows that name a later run are not covered yet. The fix of each is in the specification and the interface note. The last column names the bench run (``+test=NAME`` of the top-level testbench) or run record that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -21,27 +21,27 @@ The plan was reviewed before design work by reviewers who had not written it and
      - medium
      - A window read from "the buffer not being written" reads frame N-1 at 60-cycle spacing.
      - The clusterer and the window read use the buffer named in the frame context.
-     - ``spacing``
+     - ``cuts``
    * - R3
      - medium
      - Counting frames "accepted since reset" gives a restarted frame an ambiguous number.
      - Superseded by S1: the crossing number counts every ``tower_frame`` since core reset.
-     - ``cut``
+     - ``cuts``
    * - R4
      - medium
      - A ``tower_frame`` during a frame with run 0 either cuts the frame or splices the next crossing into it.
      - Any ``tower_frame`` inside an accepted frame cuts it. The new frame is accepted only with run 1.
-     - ``cut``
+     - ``context``
    * - R5
      - medium
      - STATUS is listed read-only but has a write-1-to-clear flag, and the rejected-write flag has no clear.
      - Busy at bit 0, frame cut at bit 1, rejected access at bit 2. Bits 1 and 2 clear on a write of 1.
-     - ``registers``
+     - ``status``
    * - R6
      - high
      - A request held for one ``axi_clk`` cycle is seen by two ``clk`` edges, so a write-1-to-clear runs twice. A response held for one core cycle falls between two ``axi_clk`` edges.
      - Four-phase request and acknowledge, one access in flight.
-     - ``registers``, ``memories``
+     - ``status``, ``registers``
    * - R7
      - high
      - A register file gate that opens only on a write keeps run at 1 through a core reset, and run is unknown in four-state simulation.
@@ -56,12 +56,12 @@ The plan was reviewed before design work by reviewers who had not written it and
      - medium
      - A write and a read to one table SRAM accepted on one edge meet on its single address port.
      - One access at a time, write first.
-     - ``memories``
+     - ``registers``
    * - R10
      - high
      - The product stage with a central ET register, a 150 um broadcast and four products reduced in one cycle needs about 1,000 ps against 896 ps.
      - ET and weight registers beside each MAC half. Pairs of products in one cycle, pair sums and accumulator in the next.
-     - placement run record (placed timing at SS)
+     - run record ``place_h8`` (placed slack per MAC stage at SS)
    * - R11
      - medium
      - A third cut of M7 on top of the platform's adjustment leaves 28% of M7, and the stock LEF hides every free track from the top.
@@ -81,7 +81,7 @@ The plan was reviewed before design work by reviewers who had not written it and
      - medium
      - Instances whose run bits were set at different times, or that saw a late frame start, label one crossing with different numbers at the global merger.
      - The crossing number counts every ``tower_frame`` seen since core reset, accepted, ignored or cutting.
-     - ``cut``
+     - ``cuts``
    * - S2
      - medium
      - With no skew budget between the ``clk`` and ``axi_clk`` pins, 30 ps of chip skew turns a request path padded to zero hold slack into a 22 ps hold miss that neither block nor top timing sees.
@@ -96,4 +96,4 @@ The plan was reviewed before design work by reviewers who had not written it and
      - low
      - A frame cut on the same edge as the write-1-to-clear of its flag has no defined outcome, and the cut can go unreported.
      - The setting event wins and the flag stays 1.
-     - ``registers``
+     - ``status``
