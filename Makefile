@@ -196,3 +196,31 @@ early: $(FLOW_DIR)/3_3_place_detail.odb
 # the early sign-off run and the floorplan check.
 ci:
 	python3 scripts/ci.py
+
+# ==========================================================================
+# OWN SIGN-OFF CHECKS
+# ==========================================================================
+# The targets that signoff does not measure. Each check prints what it read
+# and ends with a PASS or FAIL line. They read the routed database unless
+# OWN_ODB names another, for example the placed one before routing exists,
+# and check-m7 reads the hand-off abstract back when HANDOFF_LEF names it.
+OWN_ODB     ?= $(FLOW_DIR)/6_final.odb
+HANDOFF_LEF ?= $(if $(HANDOFF_DIR),$(HANDOFF_DIR)/goldsinny_nnc.lef)
+
+.PHONY: own-checks scan-shift reset-xcheck vt-share check-m7 clock-report
+own-checks: scan-shift reset-xcheck vt-share check-m7 clock-report
+
+scan-shift:
+	python3 scripts/scan_shift.py $(OWN_ODB) --work build/own-checks/scan_shift
+
+reset-xcheck:
+	python3 scripts/reset_xcheck.py --netlist $(FLOW_DIR)/1_synth.v --work build/own-checks/reset_xcheck
+
+vt-share:
+	python3 scripts/vt_share.py $(OWN_ODB)
+
+check-m7:
+	M7_ODB=$(OWN_ODB) M7_LEF=$(HANDOFF_LEF) openroad -no_init -no_splash -exit -threads 4 scripts/check_m7.tcl
+
+clock-report:
+	CLOCK_ODB=$(OWN_ODB) openroad -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl
