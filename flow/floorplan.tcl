@@ -49,8 +49,8 @@ set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
 set macro_halo 2.0
 
 # M9 supply pair in each stripe gap, as the power grid stage draws it
-set m9_width 1.6
-set supply_spacing 3.0
+set m9_width 1.2
+set supply_spacing 2.4
 
 # OUTLINE
 # The tap area is not known before the rows exist, so the outline is sized
@@ -120,15 +120,18 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         if {![regexp {g_lane\\?\[(\d+)\\?\]\.u_tower_lane} [$inst getName] -> lane]} {
             error "no lane index in [$inst getName]"
         }
+        # Both macros of a pair move inward onto the site grid, so that two
+        # pairs meeting at a stripe centre never overlap.
         set pair [expr {($lane % 4) / 2}]
         if {$lane % 2 == 0} {
             set x [lindex $stripe_centres $pair]
+            set x [expr {$core_left + ceil(($x - $core_left) / $site_width) * $site_width}]
             set orientation MY
         } else {
             set x [expr {[lindex $stripe_centres [expr {$pair + 1}]] - $table_width}]
+            set x [expr {$core_left + floor(($x - $core_left) / $site_width) * $site_width}]
             set orientation R0
         }
-        set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
         if {$lane < 4} {
             set y [expr {floor(($core_top - $table_height + 0.001) / $pin_grid) * $pin_grid}]
         } else {
@@ -137,6 +140,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     }
     set table_channel [expr {$stripe_pitch - 2 * $table_width}]
+    if {$table_channel - 2 * $macro_halo < 2 * $m9_width + $supply_spacing + 1.0} {
+        error [format "the %.2f um SRAM channel has no room for its M9 supply pair" $table_channel]
+    }
 
     # WEIGHT SRAMS
     # Centre of the block, SRAM 0 on the north edge and SRAM 1 on the south

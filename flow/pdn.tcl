@@ -36,8 +36,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-set m9_width 1.6
-set supply_spacing 3.0
+# The pair must fit the rows of the SRAM pin channels. With the straps 2.0 um
+# apart pdngen drops the second one, so they stand 2.4 um apart.
+set m9_width 1.2
+set supply_spacing 2.4
 foreach stripe $stripes {
     set gap_centre [expr {[lindex $stripe 0] + ([lindex $stripe 1] - [lindex $stripe 0] + $stripe_pitch) / 2}]
     set offset [expr {$gap_centre - $core_left}]
@@ -102,6 +104,8 @@ foreach inst [$block getInsts] {
     add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.114
 }
 
+# A rail segment that pdngen cannot join is left to check_power_grid below,
+# which names it, instead of stopping here without a report.
 pdn::allow_repair_channels 1
 pdngen -failed_via_report $flow_dir/reports/pdn_failed_vias.rpt
 

@@ -20,12 +20,14 @@ set_clock_uncertainty -from axi_clk -to clk -hold 33
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-# A BUFx4 stands for the chip's drivers. The tower deserializers sit next to
-# the west edge and the chip's clock and test logic buffers locally.
+# Every input, the clocks included, sees a BUFx4 as the chip's driver. The
+# tower deserializers sit next to the west edge, and the clock, reset, AXI
+# and test sources are buffered near the block.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # The decision runs to the global merger across the die, so its first
-# repeater and about 100 um of wire load each bit.
+# repeater and about 100 um of wire load each bit. AXI and scan outputs go to
+# logic near the block.
 set_load 20 [get_ports dec_*]
 set_load 10 [get_ports s_axi_* -filter "direction == output"]
 set_load 10 [get_ports scan_out*]

@@ -241,17 +241,33 @@ check routing_layers {
         }
     }
 
-    set platform [read [open $::env(FLOW_HOME)/platforms/asap7/config.mk]]
-    if {![regexp {MAX_ROUTING_LAYER\s*\?=\s*(\S+)} $platform -> top] || $top ne "M7"} {
-        lappend problems "platform top routing layer is not M7"
-    }
-    foreach file [concat [glob flow/*.tcl flow/*.mk] Makefile] {
+    # Layer settings of the flow and the platform. No signal or clock range
+    # may end above M7, and no adjustment may cut M7 beyond the platform's.
+    set tech [$db getTech]
+    set top_level [$top_signal getRoutingLevel]
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+    regexp {set_global_routing_layer_adjustment\s+\S+\s+([0-9.]+)} [read [open $platform_dir/fastroute.tcl]] -> platform_cut
+    foreach file [concat $platform_dir/config.mk [glob flow/*.tcl flow/*.mk] Makefile] {
         set text [read [open $file]]
-        if {[regexp {MAX_ROUTING_LAYER|set_routing_layers|set_global_routing_layer_adjustment[^\n]*M7} $text]} {
-            lappend problems "$file changes the routing layers"
+        foreach {match top} [regexp -all -inline {MAX_ROUTING_LAYER\s*[:?]?=\s*(\S+)} $text] {
+            if {$top ne "M7"} {
+                lappend problems "$file sets the top routing layer to $top"
+            }
+        }
+        foreach {match kind low high} [regexp -all -inline {(-signal|-clock)\s+(M\d)-(M\d)} $text] {
+            if {[[$tech findLayer $high] getRoutingLevel] > $top_level} {
+                lappend problems "$file routes $kind up to $high"
+            }
+        }
+        foreach {match low high cut} [regexp -all -inline {set_global_routing_layer_adjustment\s+(M\d)(?:-(M\d))?\s+([0-9.]+)} $text] {
+            if {$high eq ""} { set high $low }
+            set covers [expr {[[$tech findLayer $low] getRoutingLevel] <= $top_level && [[$tech findLayer $high] getRoutingLevel] >= $top_level}]
+            if {$covers && $cut > $platform_cut} {
+                lappend problems "$file cuts M7 by $cut beyond the platform's $platform_cut"
+            }
         }
     }
-    item routing_layers [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : "signal pins M4/M5, supply pins and straps M8/M9, platform M2 to M7 kept"}]
+    item routing_layers [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : "signal pins M4/M5, supply pins and straps M8/M9, signals to M7 with the platform's M7 adjustment"}]
 }
 
 # M7 STRIPES
