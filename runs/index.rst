@@ -46,3 +46,23 @@ Each run that decided something has a record beside this table. Timing is at the
      - not run
      - 51,513 (54,855 placed)
      - 51.93%
+   * - :doc:`synth_stock`
+     - 0b45a9d
+     - detailed placement, stock synthesis settings
+     - -443.0
+     - -20,317.5
+     - not run
+     - not run
+     - not run
+     - 42,248
+     - 
+   * - :doc:`place_h8_2`
+     - 38c7a38
+     - detailed placement, H = 8
+     - +72.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 51,513 (54,912 placed)
+     - 51.95%

@@ -89,4 +89,3 @@ The row adder and the decoded row selects take 430 ps before the data multiplexe
 
 Not run: clock tree, routing, hold, extraction. Those belong to the first full pass.
 
-.. image:: layout.png

@@ -2,9 +2,9 @@
 
 Goldsinny-NNC is the neural cluster classifier of a Level-1 calorimeter trigger ASIC, one instance per calorimeter region. On every bunch crossing it takes 200 tower codes on eight lanes, calibrates them through per-lane tables, finds the highest local maximum among the central 3 x 3 positions and scores the 8 x 8 x 2 window around it with an 8-neuron hidden layer and an output neuron. A 48-bit decision leaves the east edge exactly 32 cycles after the last tower word. The block is hardened flat on ASAP7 at 1.082 GHz with about 52,000 standard cells and ten SRAM macros. Configuration is over AXI4-Lite on a synchronous half-rate clock.
 
-![Placed layout, run place_h8](runs/layout.png)
+![Placed layout, run place_h8_2](runs/layout.png)
 
-The picture shows the placed design of run `place_h8`: table SRAMs in two rows in the western third, the weight SRAMs north and south in the centre with their pins facing the MAC array in the east, and the reserved M7 stripes as dotted vertical lines.
+The picture shows the placed design of run `place_h8_2`: table SRAMs in two rows in the western third, the weight SRAMs north and south in the centre with their pins facing the MAC array in the east, and the reserved M7 stripes as dotted vertical lines.
 
 ## Status
 
@@ -12,14 +12,14 @@ The block is **not signed off**. RTL, testbench, constraints and the flow throug
 
 | target | value | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 924 ps | WNS +28.9 ps placed, ideal clocks (not signed off) | `place_h8`, a8ae9e9 |
+| core clock, setup at SS with OCV | 924 ps | WNS +72.0 ps placed, ideal clocks (not signed off) | `place_h8_2`, 38c7a38 |
 | hold at FF | 0 ps slack | not run | |
 | latency | at most 35 cycles, identical | 32 cycles on every crossing (RTL) | bench `workload`, 665c5e0 |
 | throughput | 27 cycles per decision | 27 (RTL) | bench `workload`, 665c5e0 |
 | cells | about 52,000 | 51,513 synthesized, H = 8 | `place_h8`, a8ae9e9 |
-| outline | 1.5:1, 52% starting utilization | core 197.5 x 131.8 um, 51.99% after scan swap | `place_h8`, a8ae9e9 |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | `place_h8`, a8ae9e9 |
-| layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | stripes and grid drawn, not routed | `place_h8`, a8ae9e9 |
+| outline | 1.5:1, 52% starting utilization | core 197.5 x 131.8 um, 51.99% after scan swap | `place_h8_2`, 38c7a38 |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | `place_h8_2`, 38c7a38 |
+| layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | 7 stripes on 33.4% of M7 tracks, grid drawn, not routed | `place_h8_2`, 38c7a38 |
 | static IR drop | at most 3% per rail | not run | |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, 665c5e0 |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | `signoff --only mutants`, 665c5e0 |
@@ -53,6 +53,7 @@ Other targets:
 | `make bench` | the testbench through `signoff` |
 | `make mutants` | coverage and mutants through `signoff` |
 | `make cases` | regenerates `tests/cases/` from the model |
+| `make own-checks` | the project's own checks of the targets that `signoff` does not measure: scan shift through every chain, four-state reset, SLVT share, M7 reservation, clock tree balance (`OWN_ODB=` names the database) |
 | `make picture` | the layout picture in `runs/` |
 
 `build/` holds every result. It is not committed and may be a link to a cache folder.
