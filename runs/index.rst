@@ -66,3 +66,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - not run
      - 51,513 (54,912 placed)
      - 51.95%
+   * - :doc:`gatesim_synth`
+     - 57893d8
+     - bench on the synthesized netlist
+     -
+     -
+     -
+     -
+     -
+     - 51,513
+     -

@@ -14,7 +14,7 @@ The block is **not signed off**. RTL, testbench, constraints and the flow throug
 |---|---|---|---|
 | core clock, setup at SS with OCV | 924 ps | WNS +72.0 ps placed, ideal clocks (not signed off) | `place_h8_2`, 38c7a38 |
 | hold at FF | 0 ps slack | not run | |
-| latency | at most 35 cycles, identical | 32 cycles on every crossing (RTL) | bench `workload`, 665c5e0 |
+| latency | at most 35 cycles, identical | 32 cycles on every crossing, RTL and synthesized netlist | bench `workload`, 665c5e0; `gatesim_synth`, 57893d8 |
 | throughput | 27 cycles per decision | 27 (RTL) | bench `workload`, 665c5e0 |
 | cells | about 52,000 | 51,513 synthesized, H = 8 | `place_h8`, a8ae9e9 |
 | outline | 1.5:1, 52% starting utilization | core 197.5 x 131.8 um, 51.99% after scan swap | `place_h8_2`, 38c7a38 |
