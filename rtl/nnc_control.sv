@@ -197,7 +197,22 @@ module nnc_control (
     assign read_enable = window_active & (window_cycle[4] ^ window_cycle[3]);
     assign read_buffer = region_buffer;
     assign read_layer = window_cycle[4];
-    assign read_row = {2'b00, cluster_origin_row} + {1'b0, window_cycle[2:0]};
+
+    // Group 0 reads the origin row straight from the clusterer. Every later
+    // group takes a row added up one cycle ahead, which keeps the origin adder
+    // off the window read, the block's longest path.
+    logic       first_group;
+    logic [2:0] next_offset;
+    logic [3:0] row_ahead;
+
+    assign first_group = window_cycle == 5'd8;
+    assign next_offset = window_cycle[2:0] + 3'd1;
+
+    always_ff @(posedge clk) begin
+        row_ahead <= {2'b00, cluster_origin_row} + {1'b0, next_offset};
+    end
+
+    assign read_row = first_group ? {2'b00, cluster_origin_row} : row_ahead;
     assign read_col = cluster_origin_col;
 
     // WINDOW CONTEXT
