@@ -48,7 +48,7 @@ A watchdog ends a run that stops making progress. ``scan_out`` is not checked, b
 Results
 -------
 
-All figures below are from ``signoff run signoff/goldsinny_nnc.toml --only lock,design,bench`` and ``--only coverage,mutants`` on commit 665c5e0 (runs of 21 December 2026).
+All figures below are from ``signoff run signoff/goldsinny_nnc.toml --only lock,design,bench`` and ``--only coverage,mutants`` on commit 665c5e0, repeated with the same results on commit 1ee91e8 after the window read change in control.
 
 - All nine runs pass in 40 s of wall time. Latency is 32 cycles on every crossing, and the workload gives 27 cycles per decision.
 - Coverage is 100% of 401 lines and 100% of 117 branches.
@@ -62,4 +62,4 @@ Each survivor was worked through by hand. None can change an output under any in
 - A clock pin inverted at the clusterer's argmax clock gate. The stage then loads half a cycle early from registers that have already settled, which only zero-delay simulation could tell apart from the design, and it cannot.
 - The write enable of store group 20 of buffer 1 stuck at 1, alone or with its buffer term. The extra write lands at edge 25 or later after the frame's last word, while the frame's last window read is at edge 24. Complete frames cannot come closer than 25 cycles, because a frame is 25 cycles long.
 
-Gate-level runs, the scan shift simulation and the four-state reset run belong to the sign-off run and are recorded there.
+On the synthesized netlist (run ``gatesim_synth``) all nine runs pass from three random starts and from all ones. The routed netlist has not been simulated yet. The scan shift simulation and the four-state reset run are the project's own checks (``make own-checks``).
