@@ -224,3 +224,129 @@ check-m7:
 
 clock-report:
 	CLOCK_ODB=$(OWN_ODB) openroad -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl
+
+# ==========================================================================
+# BACK END
+# ==========================================================================
+# Clock trees, routing, fill and the final database follow placement in the
+# same chain, each stage with its own stamp.
+
+BACKEND_TCL := $(FLOW_TCL) flow/corners.tcl
+
+.PHONY: cts global-route detail-route fill final gds handoff
+cts: $(FLOW_DIR)/4_1_cts.odb
+global-route: $(FLOW_DIR)/5_1_grt.odb
+detail-route: $(FLOW_DIR)/5_2_drt.odb
+fill: $(FLOW_DIR)/6_1_fill.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
+
+# Clock trees and timing repair at SS and FF
+$(FLOW_DIR)/stamps/4_1_cts: $(FLOW_DIR)/3_3_place_detail.odb flow/cts.tcl $(BACKEND_TCL) $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/stamps/4_1_cts
+	$(call stage,flow/cts.tcl,4_1_cts)
+
+# Global route
+$(FLOW_DIR)/stamps/5_1_grt: $(FLOW_DIR)/4_1_cts.odb flow/global_route.tcl $(BACKEND_TCL) $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/stamps/5_1_grt
+	$(call stage,flow/global_route.tcl,5_1_grt)
+
+# Detailed route
+$(FLOW_DIR)/stamps/5_2_drt: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(FLOW_TCL) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/5_2_drt.odb: $(FLOW_DIR)/stamps/5_2_drt
+	$(call stage,flow/detail_route.tcl,5_2_drt)
+
+# Fill
+$(FLOW_DIR)/stamps/6_1_fill: $(FLOW_DIR)/5_2_drt.odb flow/fill.tcl $(FLOW_TCL) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/6_1_fill.odb: $(FLOW_DIR)/stamps/6_1_fill
+	$(call stage,flow/fill.tcl,6_1_fill)
+
+# Final database, DEF, netlist, SPEF and routed timing
+$(FLOW_DIR)/stamps/6_final: $(FLOW_DIR)/6_1_fill.odb flow/final.tcl $(BACKEND_TCL) $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/6_final
+	$(call stage,flow/final.tcl,6_final)
+
+# GDS
+# KLayout reads the DEF with the platform's layer map and technology, whose
+# LEF paths count from the DEF's folder. Cells stay instances of the kit's
+# GDS, and the fakeram macros, which have no GDS, stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(FLOW_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR)
+	$(TIME) -o $(FLOW_DIR)/logs/6_gds.time env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+		-rd design_name=goldsinny_nnc -rd in_def=$(FLOW_DIR)/6_final.def \
+		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@.new \
+		-rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/6_gds.log; exit 1; }
+	@if grep -q '^\[ERROR\]' $(FLOW_DIR)/logs/6_gds.log; then grep '^\[ERROR\]' $(FLOW_DIR)/logs/6_gds.log; exit 1; fi
+	@cat $(FLOW_DIR)/logs/6_gds.time
+	mv $@.new $@
+
+# ==========================================================================
+# HAND-OFF VIEWS
+# ==========================================================================
+# GDS, abstract LEF with the M7 stripes open, netlist, SPEF and Liberty at SS
+# and FF, and the SDC of each mode. Each Liberty view is written in a session
+# that holds its own corner only.
+
+HANDOFF_DIR := build/handoff
+HANDOFF_RUN = env FLOW_DIR=$(FLOW_DIR) THREADS=4 HANDOFF_DIR=$(HANDOFF_DIR) \
+	openroad -no_init -no_splash -exit -threads 4
+
+$(FLOW_DIR)/stamps/handoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds flow/abstract.tcl \
+		flow/cut_lef_stripes.py flow/timing_model.tcl flow/mode_sdc.tcl $(BACKEND_TCL) $(FUNC_SDC) flow/shift.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(HANDOFF_DIR)/goldsinny_nnc.lef: $(FLOW_DIR)/stamps/handoff
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_DIR)/logs
+	rm -f $(HANDOFF_DIR)/*
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/goldsinny_nnc.gds
+	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/goldsinny_nnc_ss.spef
+	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/goldsinny_nnc_ff.spef
+	$(HANDOFF_RUN) flow/abstract.tcl > $(FLOW_DIR)/logs/handoff_abstract.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/logs/handoff_abstract.log; exit 1; }
+	for corner in slow fast; do \
+		CORNER=$$corner $(HANDOFF_RUN) flow/timing_model.tcl > $(FLOW_DIR)/logs/handoff_$$corner.log 2>&1 \
+			|| { tail -20 $(FLOW_DIR)/logs/handoff_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+		MODE=$$mode $(HANDOFF_RUN) flow/mode_sdc.tcl > $(FLOW_DIR)/logs/handoff_$$mode.log 2>&1 \
+			|| { tail -20 $(FLOW_DIR)/logs/handoff_$$mode.log; exit 1; }; \
+	done
+	ls -l $(HANDOFF_DIR)
+
+handoff: $(HANDOFF_DIR)/goldsinny_nnc.lef
+
+# ==========================================================================
+# SIGN-OFF RUN
+# ==========================================================================
+# Builds every stage that is out of date, the views too, then runs the full
+# sign-off in both modes and the project's own checks. The sign-off log is
+# build/signoff.log.
+
+.PHONY: signoff
+signoff: handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > build/signoff.log 2>&1; echo $$? > build/signoff.status
+	tail -40 build/signoff.log
+	$(MAKE) -k own-checks HANDOFF_DIR=$(HANDOFF_DIR)
+	@exit $$(cat build/signoff.status)

@@ -76,7 +76,7 @@ The plan was reviewed before design work by reviewers who had not written it and
      - medium
      - An ``axi_clk`` tree 200 ps shorter than the ``clk`` tree needs about 150 ps of hold padding on every path between them.
      - Balance the ``axi_clk`` tree to the ``clk`` tree's insertion delay.
-     - clock tree run record (first full pass)
+     - run record ``cts_3`` (insertion delays of both trees, cross-clock hold before and after repair)
    * - S1
      - medium
      - Instances whose run bits were set at different times, or that saw a late frame start, label one crossing with different numbers at the global merger.

@@ -76,3 +76,53 @@ Each run that decided something has a record beside this table. Timing is at the
      -
      - 51,513
      -
+   * - :doc:`cts_1`
+     - a8ae9e9
+     - clock trees, placed database of a8ae9e9
+     - -4.3
+     - -5.6
+     - +5.5
+     - not run
+     - not run
+     - 64,850 placed
+     - 55.36%
+   * - :doc:`cts_2`
+     - 57893d8
+     - clock trees, stopped in hold repair
+     - -13.8 (built tree)
+     - -66.5
+     - -75.6 (built tree)
+     - not run
+     - not run
+     -
+     -
+   * - :doc:`cts_3`
+     - uncommitted
+     - clock trees and repair
+     - +6.4
+     - 0
+     - +4.3
+     - not run
+     - not run
+     - 64,069 placed
+     - 55.16%
+   * - :doc:`route_1`
+     - a8ae9e9
+     - global route of cts_1, stopped (GRT-0229)
+     -
+     -
+     -
+     - stopped
+     - not run
+     -
+     -
+   * - :doc:`route_2`
+     - uncommitted
+     - global route; detailed route in its second pass
+     - +2.3 (global route)
+     - 0
+     - +1.2 (global route)
+     - 0
+     - 21,471 after the first pass
+     - 65,401 placed
+     - 55.85%

@@ -1,0 +1,45 @@
+# Reads a stage's database with the slow (SS) and fast (FF) Liberty of every
+# Vt that it has LEF masters for. The fakeram macros have a typical view only,
+# which serves both corners and is derated in the SDC.
+proc load_corners {odb {corners {slow SS fast FF}}} {
+    read_db $odb
+    define_corners {*}[dict keys $corners]
+    set lib_dir $::platform_dir/lib/NLDM
+    dict for {corner tag} $corners {
+        foreach {vt suffix} {LVT L RVT R SLVT SL} {
+            if {[[ord::get_db] findMaster INVx1_ASAP7_75t_$suffix] eq "NULL"} continue
+            foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+                lassign [split $group _] name date
+                read_liberty -corner $corner $lib_dir/asap7sc7p5t_${name}_${vt}_${tag}_nldm_$date.lib.gz
+            }
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        }
+        read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
+        read_liberty -corner $corner $lib_dir/fakeram7_64x256.lib
+    }
+}
+
+# Worst slack, total negative slack and failing endpoints of one check at one
+# corner, in ps.
+proc slack_summary {check corner} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1 -sort_by_slack] {
+        set worst [expr {min($worst, [$path slack] * 1e12)}]
+    }
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_delay $check -scenes $corner -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [$path slack] * 1e12}]
+        incr failing
+    }
+    return [list $worst $total $failing]
+}
+
+proc report_corners {label} {
+    foreach {check corner} {max slow min fast min slow} {
+        lassign [slack_summary $check $corner] worst total failing
+        puts [format "%s %s %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" \
+            $label [expr {$check eq "max" ? "setup" : "hold"}] $corner $worst $total $failing]
+    }
+}

@@ -1,0 +1,256 @@
+source flow/load.tcl
+source flow/corners.tcl
+
+load_corners $flow_dir/3_3_place_detail.odb
+read_constraints flow/func.sdc
+set_wire_parasitics
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the flops. They come off clk here and join the register tree after.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    if {[[$pin getNet] getName] ne "clk"} {
+        error "[$inst getName]/clk is not on clk"
+    }
+    $pin disconnect
+    lappend sram_pins $pin
+}
+puts "SRAM clock pins taken off clk: [llength $sram_pins]"
+
+# CLOCK TREES
+# BUFx12 trees with clock wire on M5 keep the insertion near 300 ps in LVT.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Register tree leaves: nets below clk, reached through buffers only, that
+# clock flops directly.
+proc ungated_leaves {net} {
+    set leaves {}
+    set flops 0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set master [[$pin getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            set out [[$pin getInst] findITerm Y]
+            lappend leaves {*}[ungated_leaves [$out getNet]]
+        } elseif {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+            set flops 1
+        }
+    }
+    if {$flops} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+set leaves [ungated_leaves [$block findNet clk]]
+puts "Ungated register tree leaves: [llength $leaves]"
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the nearest leaf buffer. Its 25 fF pin on a shared leaf broke the
+# clock slew limit and came 60 ps after the flops.
+foreach pin $sram_pins {
+    lassign [$pin getAvgXY] found x y
+    set nearest ""
+    set nearest_distance 1e18
+    foreach net $leaves {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [$driver getInst] eq "NULL"} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest [$driver getInst]
+            set nearest_distance $distance
+        }
+    }
+    set parent [[$nearest findITerm A] getNet]
+
+    set sram [$pin getInst]
+    set name clkbuf_sram_[llength [$block getInsts]]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+
+    set sram_box [$sram getBBox]
+    set offset [expr {2 * [$block getDbUnitsPerMicron]}]
+    if {$x < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+        set buffer_x [expr {$x - $offset - [[$nearest getMaster] getWidth]}]
+    } else {
+        set buffer_x [expr {$x + $offset}]
+    }
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/clk on %s, fed from %s" [$sram getName] $name [$parent getName]]
+}
+global_connect
+estimate_parasitics -placement
+
+# GATED BRANCH BALANCE
+# The builder balances the clock gates' branches coarsely, and they came out
+# up to 60 ps (FF) ahead of the ungated registers, which hold every port
+# register. Delay buffers ahead of each early gate bring its branch to the
+# ungated mean, so the port registers sit near the mean arrival.
+proc clock_gate_of {pin} {
+    set net [$pin getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $inst
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc branch_latencies {} {
+    set branches {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
+        dict lappend branches $gate [expr {[dict get $corners slow] * 1e12}]
+    }
+    return $branches
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+set gate_cell BUFx4_ASAP7_75t_L
+set branches [branch_latencies]
+set target [mean [dict get $branches ""]]
+set dbu [$block getDbUnitsPerMicron]
+set gate_buffers 0
+dict for {gate latencies} $branches {
+    if {$gate eq ""} continue
+    set early [expr {$target - [mean $latencies]}]
+    set count [expr {int(floor($early / 20.0))}]
+    if {$count < 1} continue
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    lassign [$gate getLocation] gate_x gate_y
+    for {set index 0} {$index < $count} {incr index} {
+        set name clkbuf_gate_[incr gate_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_cell] $name]
+        set output [odb::dbNet_create $block ${name}_clk]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {$gate_x - ($index + 1) * $dbu}] $gate_y
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+}
+global_connect
+estimate_parasitics -placement
+
+set spread {}
+dict for {gate latencies} [branch_latencies] {
+    lappend spread [mean $latencies]
+}
+puts [format "Gated branches: %d delay buffers, ungated mean %.1f ps (SS), branch means %.1f to %.1f ps" \
+    $gate_buffers $target [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+
+# AXI TREE BALANCE
+# A delay chain at the axi_clk port brings its tree to the insertion of the
+# clk tree, so that paths between the clocks need little hold padding.
+set chain_cell BUFx4_ASAP7_75t_L
+set axi_port [$block findBTerm axi_clk]
+set port_box [$axi_port getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set chain_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set chain_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 2.0}]
+proc insertion_gap {} {
+    expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}
+}
+puts [format "Insertion delay at SS before balancing: clk %.1f ps, axi_clk %.1f ps" \
+    [mean_clock_arrival clk slow] [mean_clock_arrival axi_clk slow]]
+
+# The first stage gives the delay of one, and the chain length follows.
+proc add_chain_stage {index} {
+    set location [list [expr {$::chain_x + 1.08 * $index}] $::chain_y]
+    insert_buffer -net axi_clk -buffer_cell $::chain_cell -location $location \
+        -buffer_name axi_clk_delay_$index -net_name axi_clk_delay
+    estimate_parasitics -placement
+}
+set gap [insertion_gap]
+set chain_length 0
+if {$gap > 0} {
+    add_chain_stage 0
+    set stage_delay [expr {$gap - [insertion_gap]}]
+    set chain_length [expr {max(1, round($gap / $stage_delay))}]
+    for {set index 1} {$index < $chain_length} {incr index} {
+        add_chain_stage $index
+    }
+    puts [format "Delay chain: %d x %s at %.1f ps each" $chain_length $chain_cell $stage_delay]
+}
+foreach corner {slow fast} {
+    puts [format "Insertion delay at %s: clk %.1f ps, axi_clk %.1f ps" $corner \
+        [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner]]
+}
+
+# HOLD BETWEEN THE CLOCKS
+proc crossing_hold {} {
+    set count 0
+    set worst 0.0
+    foreach {from to} {clk axi_clk axi_clk clk} {
+        foreach path [find_timing_paths -path_delay min -scenes fast -from [get_clocks $from] \
+                -to [get_clocks $to] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+            incr count
+            set worst [expr {min($worst, [$path slack] * 1e12)}]
+        }
+    }
+    return [list $count $worst]
+}
+
+# TIMING REPAIR
+# Port budgets follow the tree, so the SDC is read again with the tree built.
+set ::clock_tree_built 1
+read_constraints flow/func.sdc
+estimate_parasitics -placement
+report_corners "Built tree"
+lassign [crossing_hold] count worst
+puts [format "Hold between clk and axi_clk at FF before repair: %d endpoints, worst %.1f ps" $count $worst]
+
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -repair_tns 100 -setup_margin 5
+set cells_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin 10
+set cells_hold [llength [$block getInsts]]
+puts "Repair added [expr {$cells_setup - $cells_before}] cells for setup and [expr {$cells_hold - $cells_setup}] for hold"
+lassign [crossing_hold] count worst
+puts [format "Hold between clk and axi_clk at FF after repair: %d endpoints, worst %.1f ps" $count $worst]
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners "Repaired"
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+foreach corner {slow fast} {
+    puts [format "Insertion delay at %s: clk %.1f ps, axi_clk %.1f ps" $corner \
+        [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner]]
+}
+
+save_stage 4_1_cts
