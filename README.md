@@ -8,12 +8,12 @@ The picture shows the placed design of run `place_h8_2`: table SRAMs in two rows
 
 ## Status
 
-The block is **not signed off**. RTL, testbench, constraints and the flow through detailed placement are in place. Clock tree, routing, GDS, the hand-off views and the full `signoff` run are the next work, and none of their targets has been measured yet.
+The block is **not signed off**. RTL, testbench, constraints and the flow through detailed placement are in place and run in CI. The clock trees are built and balanced and global routing has no overflow (runs `cts_3` and `route_2`, on the RTL of commit 57893d8). Detailed routing had not converged when this state was recorded (21,471 violations after its first pass), so fill, GDS, the hand-off views and the full `signoff` run are the next work, and the targets that need them are not measured yet. Figures before extraction are estimates.
 
 | target | value | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 924 ps | WNS +72.0 ps placed, ideal clocks (not signed off) | `place_h8_2`, 38c7a38 |
-| hold at FF | 0 ps slack | not run | |
+| core clock, setup at SS with OCV | 924 ps | WNS +72.0 ps placed with ideal clocks; +2.3 ps after the tree at global route (estimate, not signed off) | `place_h8_2`, 38c7a38; `route_2`, 61b772f |
+| hold at FF | 0 ps slack | WNS +1.2 ps at global route (estimate, not signed off) | `route_2`, 61b772f |
 | latency | at most 35 cycles, identical | 32 cycles on every crossing, RTL and synthesized netlist | bench `workload`, 665c5e0; `gatesim_synth`, 57893d8 |
 | throughput | 27 cycles per decision | 27 (RTL) | bench `workload`, 665c5e0 |
 | cells | about 52,000 | 51,513 synthesized, H = 8 | `place_h8`, a8ae9e9 |
@@ -21,6 +21,7 @@ The block is **not signed off**. RTL, testbench, constraints and the flow throug
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | `place_h8_2`, 38c7a38 |
 | layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | 7 stripes on 33.4% of M7 tracks, grid drawn, not routed | `place_h8_2`, 38c7a38 |
 | static IR drop | at most 3% per rail | not run | |
+| clock trees | axi_clk balanced to clk within 46 ps | mean insertion 357 and 379 ps at SS, 206 and 221 ps at FF (placement parasitics) | `cts_3`, 61b772f |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, 665c5e0 |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | `signoff --only mutants`, 665c5e0 |
 
