@@ -97,7 +97,7 @@ Each run that decided something has a record beside this table. Timing is at the
      -
      -
    * - :doc:`cts_3`
-     - uncommitted
+     - 61b772f
      - clock trees and repair
      - +6.4
      - 0
@@ -117,7 +117,7 @@ Each run that decided something has a record beside this table. Timing is at the
      -
      -
    * - :doc:`route_2`
-     - uncommitted
+     - 61b772f
      - global route; detailed route in its second pass
      - +2.3 (global route)
      - 0
