@@ -171,6 +171,11 @@ Output layer
 
 The score is the sum of H products of hidden value and INT8 output weight. Its magnitude is at most 8 x 255 x 128 = 261,120, so 20 bits suffice for H up to 8. Pass is score greater than the score threshold (signed) with a maximum found.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 1ee91e8, the last change that the runs called for (the window read row is added up one cycle ahead, which shortened the worst path at global route of run ``route_2``). The outline is frozen with it (Floorplan). From freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit, and coverage is measured in CI.
+
 Size and H
 ----------
 
@@ -222,7 +227,7 @@ The AXI4-Lite port on ``axi_clk`` forwards each access to the register file in t
 Floorplan
 ---------
 
-The outline is a rectangle with width to height of 1.5 to 1. It is sized so that the placed design, with scan flops, taps and macros, starts at 52% utilization of the core, which is the figure the placement check reads. Scan flops add 0.073 um\ :sup:`2` per flop and taps about 170 um\ :sup:`2` over the first synthesis. The macros take 5,921 um\ :sup:`2` (eight 8.36 x 42 um and two 33.25 x 46.8 um). The outline is computed by the floorplan stage from the synthesized area and is fixed at RTL freeze.
+The outline is a rectangle with width to height of 1.5 to 1. It is sized so that the placed design, with scan flops, taps and macros, starts at 52% utilization of the core, which is the figure the placement check reads. Scan flops add 0.073 um\ :sup:`2` per flop and taps about 170 um\ :sup:`2` over the first synthesis. The macros take 5,921 um\ :sup:`2` (eight 8.36 x 42 um and two 33.25 x 46.8 um). The outline was fixed at RTL freeze from the synthesized area of the frozen RTL (51,529 cells, 6,980.1 um\ :sup:`2`, 7,065 flops): core 197.532 x 131.760 um inside a margin of four rows, die 199.692 x 133.920 um, 26,742.75 um\ :sup:`2` (floorplan stage of run ``route_3``, 52.00% after the scan swap). The floorplan stage keeps this outline and stops if a netlist falls outside 52% +- 1 point on it.
 
 Data flows west to east along the middle of the block:
 

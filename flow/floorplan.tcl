@@ -36,8 +36,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-set target_utilization 0.52
-set aspect_ratio 1.5
 foreach lib [$db getLibs] {
     set site [$lib findSite asap7sc7p5t]
     if {$site ne "NULL"} break
@@ -53,13 +51,21 @@ set m9_width 1.2
 set supply_spacing 2.4
 
 # OUTLINE
-# The tap area is not known before the rows exist, so the outline is sized
+# The outline is frozen with the RTL. It was sized once for 52% utilization
+# after the scan swap (cells, scan growth, taps and macros over the core area)
+# at an aspect ratio of 1.5, on whole rows and sites: core 197.532 x 131.760
+# um inside a margin of four rows, die 199.692 x 133.920 um (26,742.75 um2).
+# The stage stops if the netlist no longer fits the rule, 52% +- 1 point.
+set frozen_core_width 197.532
+set frozen_core_height 131.760
+set utilization_bounds {0.51 0.53}
+
+# The tap area is not known before the rows exist, so the floorplan is built
 # twice: first with an estimate, then with the taps that tapcell inserted.
 set tap_area 170.0
 for {set pass 1} {$pass <= 2} {incr pass} {
-    set core_area [expr {($cell_area + $scan_growth + $tap_area + $macro_area) / $target_utilization}]
-    set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-    set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+    set core_width $frozen_core_width
+    set core_height $frozen_core_height
     set die_width [expr {$core_width + 2 * $margin}]
     set die_height [expr {$core_height + 2 * $margin}]
 
@@ -216,6 +222,12 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 
 puts [format "Area budget: cells %.1f um2, scan growth %.1f um2 (%d flops), taps %.1f um2, macros %.1f um2" \
     $cell_area $scan_growth $flops $tap_area $macro_area]
+lassign $utilization_bounds low high
+if {$utilization < $low || $utilization > $high} {
+    error [format "utilization %.2f%% lies outside %.0f%% to %.0f%% on the frozen outline" \
+        [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+}
+puts [format "Frozen outline: die %.3f x %.3f um, %.2f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 
 # M7 STRIPES
 foreach stripe $stripes {
