@@ -43,3 +43,24 @@ proc report_corners {label} {
             $label [expr {$check eq "max" ? "setup" : "hold"}] $corner $worst $total $failing]
     }
 }
+
+# Hold repair with the kit's hold buffers. HB1xp67 to HB4xp67 are barred with
+# the other *xp* cells for synthesis and setup repair, and are freed for hold
+# repair only: HB4xp67 gives about 30 ps at FF in 0.10 um2 where BUFx2 gives
+# 11 ps in 0.07 um2. With BUFx2 alone, hold repair after the tree added 7,938
+# buffers (cts_3), most of them in the band west of the weight SRAMs and on
+# their pin faces.
+proc repair_hold {} {
+    set hold_buffers {}
+    foreach name {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L} {
+        # One Liberty cell for each corner that the session has loaded
+        set cells [get_lib_cells */$name]
+        if {[llength $cells] == 0} {
+            error "hold buffer $name not found"
+        }
+        lappend hold_buffers {*}$cells
+    }
+    unset_dont_use $hold_buffers
+    repair_timing -hold -hold_margin 10
+    set_dont_use $hold_buffers
+}

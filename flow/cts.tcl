@@ -233,14 +233,14 @@ puts [format "Hold between clk and axi_clk at FF before repair: %d endpoints, wo
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -repair_tns 100 -setup_margin 5
 set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
+repair_hold
 set cells_hold [llength [$block getInsts]]
 puts "Repair added [expr {$cells_setup - $cells_before}] cells for setup and [expr {$cells_hold - $cells_setup}] for hold"
 lassign [crossing_hold] count worst
 puts [format "Hold between clk and axi_clk at FF after repair: %d endpoints, worst %.1f ps" $count $worst]
 
 # LEGALIZATION
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

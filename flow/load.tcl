@@ -105,3 +105,11 @@ proc save_stage {name} {
     report_stage_area
     write_db $::flow_dir/$name.odb
 }
+
+# Legalization with the padding of global placement: one site each side of
+# every cell, for pin access on M1 and M2. The padding is a setting of the
+# session, not of the database, so every stage that legalizes sets it again.
+proc legalize {} {
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+}

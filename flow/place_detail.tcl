@@ -10,12 +10,17 @@ check_constraints
 
 # ELECTRICAL REPAIR
 # Buffers the broadcast nets (ET, weights, scan_en) and fixes slew and
-# capacitance at the slow corner before legalization.
+# capacitance at the slow corner before legalization. The func SDC holds
+# scan_en at 0, under which repair_design leaves its net of over 7,000 pins
+# alone, so the case analysis is lifted for this repair.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+puts "scan_en drives [[[ord::get_db_block] findNet scan_en] getITermCount] pins"
 
 # LEGALIZATION
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 
