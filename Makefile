@@ -233,10 +233,11 @@ clock-report:
 
 BACKEND_TCL := $(FLOW_TCL) flow/corners.tcl
 
-.PHONY: cts global-route detail-route fill final gds handoff
+.PHONY: cts global-route detail-route eco fill final gds handoff
 cts: $(FLOW_DIR)/4_1_cts.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
 detail-route: $(FLOW_DIR)/5_2_drt.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 fill: $(FLOW_DIR)/6_1_fill.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
@@ -262,8 +263,16 @@ $(FLOW_DIR)/stamps/5_2_drt: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(FLOW
 $(FLOW_DIR)/5_2_drt.odb: $(FLOW_DIR)/stamps/5_2_drt
 	$(call stage,flow/detail_route.tcl,5_2_drt)
 
+# ECO: one round of repair on extracted parasitics where the routed design
+# misses setup or hold
+$(FLOW_DIR)/stamps/5_3_eco: $(FLOW_DIR)/5_2_drt.odb flow/eco.tcl $(BACKEND_TCL) $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/5_3_eco
+	$(call stage,flow/eco.tcl,5_3_eco)
+
 # Fill
-$(FLOW_DIR)/stamps/6_1_fill: $(FLOW_DIR)/5_2_drt.odb flow/fill.tcl $(FLOW_TCL) FORCE
+$(FLOW_DIR)/stamps/6_1_fill: $(FLOW_DIR)/5_3_eco.odb flow/fill.tcl $(FLOW_TCL) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(FLOW_DIR)/6_1_fill.odb: $(FLOW_DIR)/stamps/6_1_fill
@@ -342,11 +351,12 @@ handoff: $(HANDOFF_DIR)/goldsinny_nnc.lef
 # ==========================================================================
 # Builds every stage that is out of date, the views too, then runs the full
 # sign-off in both modes and the project's own checks. The sign-off log is
-# build/signoff.log.
+# build/signoff.log. RECORD=1 renews runs/signoff.csv with this run's figures.
+RECORD ?=
 
 .PHONY: signoff
 signoff: handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > build/signoff.log 2>&1; echo $$? > build/signoff.status
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > build/signoff.log 2>&1; echo $$? > build/signoff.status
 	tail -40 build/signoff.log
 	$(MAKE) -k own-checks HANDOFF_DIR=$(HANDOFF_DIR)
 	@exit $$(cat build/signoff.status)

@@ -1,6 +1,6 @@
 source flow/load.tcl
 
-read_db $flow_dir/5_2_drt.odb
+read_db $flow_dir/5_3_eco.odb
 
 # FILL
 # Plain fillers only. Decap cells placed after routing can break spacing to

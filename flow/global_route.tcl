@@ -8,22 +8,25 @@ set_wire_parasitics
 set_dont_use $dont_use_cells
 
 # SCAN ENABLE
-# The func SDC holds scan_en at 0, so no repair before this stage buffered it,
-# and its 7,173 pins on one net stopped the global router (GRT-0229). It is
-# repaired with the case analysis lifted and legalized before routing.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-check_placement -verbose
+# Buffered at placement. A net of thousands of pins here would stop the
+# global router (GRT-0229).
 puts "scan_en drives [[[ord::get_db_block] findNet scan_en] getITermCount] pins"
 
 # LAYERS
 # Signals stay on M2 to M7 and the tree on M4 to M7. The M7 stripes are
 # obstructions, so the router already takes their tracks out of its capacity.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Part of each layer's tracks is kept back from global routing, so that
+# detailed routing has room for pin access and vias: most on M2 and M3, which
+# carry the pin connections, less above. At a flat 0.25 (route_2) global
+# route had no overflow, but the first pass of detailed routing left 21,471
+# markers, most of them on M2 and M3. A flat 0.5, the flow's default, still
+# overflowed after 50 extra iterations on the placement of route_3. These
+# values routed that placement without overflow, with M2 at 43% and M3 at 46%
+# of their reduced capacity (trial in the route_3 record).
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
 
 # GLOBAL ROUTE
 pin_access
@@ -41,8 +44,8 @@ if {$setup < 0 || $hold < 0} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -repair_tns 100 -setup_margin 5
-    repair_timing -hold -hold_margin 10
-    detailed_placement
+    repair_hold
+    legalize
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repaired.rpt -verbose
     estimate_parasitics -global_routing
