@@ -28,6 +28,20 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# CLOCK PORT BUFFER
+# The builder leaves the clk port on its root buffer and on the first of its
+# latency buffers. One buffer at the pin drives both, so that the port sees a
+# single load, as the data ports do.
+# It stands where the builder put its root buffer, and legalization moves it
+# beside that.
+set dbu [$block getDbUnitsPerMicron]
+lassign [[$block findInst clkbuf_0_clk] getLocation] clk_buffer_x clk_buffer_y
+set clk_buffer_x [expr {$clk_buffer_x / double($dbu)}]
+set clk_buffer_y [expr {$clk_buffer_y / double($dbu)}]
+insert_buffer -net clk -buffer_cell BUFx12_ASAP7_75t_L -location [list $clk_buffer_x $clk_buffer_y] \
+    -buffer_name clk_port_buffer -net_name clk_port
+puts "clk port drives [[[$block findBTerm clk] getNet] getITermCount] pin"
 estimate_parasitics -placement
 
 # Register tree leaves: nets below clk, reached through buffers only, that

@@ -15,6 +15,13 @@ set_wire_parasitics
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# Layers and track reserve as in global route, which the incremental route
+# of the repaired nets uses.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+
 proc extract_routed {spef} {
     source $::platform_dir/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3
@@ -89,7 +96,6 @@ if {$setup < 0 || $hold < 0} {
     }
     puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
     global_route -end_incremental
-    set_routing_layers -signal M2-M7 -clock M4-M7
     detailed_route -output_drc $flow_dir/reports/5_3_eco_drt.rpt -verbose 1
     puts "Detailed route violations after ECO: [detailed_route_num_drvs]"
 

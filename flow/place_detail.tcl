@@ -15,6 +15,12 @@ check_constraints
 # alone, so the case analysis is lifted for this repair.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# PORT BUFFERS
+# Every data port gets one buffer of its own next to its pin, so that the
+# chip sees one known load and driver at each pin. The clock ports get theirs
+# with the trees.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 puts "scan_en drives [[[ord::get_db_block] findNet scan_en] getITermCount] pins"

@@ -1,6 +1,10 @@
 include = "signoff/goldsinny_nnc.limits.toml"
 design = "design.json"
 
+# A flat block of about 62,000 placed cells: every tool gets twice its
+# time-out.
+patience = 2
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
@@ -48,6 +52,12 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.462]
 output_ns = [0.0, 0.462]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored (interface note, Registers)"
 
 # SRAMS
 [[macro]]
