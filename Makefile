@@ -256,9 +256,13 @@ $(FLOW_DIR)/stamps/5_1_grt: $(FLOW_DIR)/4_1_cts.odb flow/global_route.tcl $(BACK
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/stamps/5_1_grt
 	$(call stage,flow/global_route.tcl,5_1_grt)
 
-# Detailed route
+# Detailed route. DRT_ITERATIONS=N ends the router after N passes (a bounded
+# run that goes on with its markers); empty lets it run to the end.
+DRT_ITERATIONS ?=
+export DRT_ITERATIONS
+
 $(FLOW_DIR)/stamps/5_2_drt: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(FLOW_TCL) FORCE
-	$(call stamp,$(filter-out FORCE,$^))
+	$(call stamp,$(filter-out FORCE,$^),$(DRT_ITERATIONS))
 
 $(FLOW_DIR)/5_2_drt.odb: $(FLOW_DIR)/stamps/5_2_drt
 	$(call stage,flow/detail_route.tcl,5_2_drt)
@@ -266,7 +270,7 @@ $(FLOW_DIR)/5_2_drt.odb: $(FLOW_DIR)/stamps/5_2_drt
 # ECO: one round of repair on extracted parasitics where the routed design
 # misses setup or hold
 $(FLOW_DIR)/stamps/5_3_eco: $(FLOW_DIR)/5_2_drt.odb flow/eco.tcl $(BACKEND_TCL) $(FUNC_SDC) FORCE
-	$(call stamp,$(filter-out FORCE,$^))
+	$(call stamp,$(filter-out FORCE,$^),$(DRT_ITERATIONS))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/5_3_eco
 	$(call stage,flow/eco.tcl,5_3_eco)

@@ -96,7 +96,11 @@ if {$setup < 0 || $hold < 0} {
     }
     puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
     global_route -end_incremental
-    detailed_route -output_drc $flow_dir/reports/5_3_eco_drt.rpt -verbose 1
+    set iteration_limit {}
+    if {[info exists ::env(DRT_ITERATIONS)] && $::env(DRT_ITERATIONS) ne ""} {
+        set iteration_limit [list -droute_end_iter $::env(DRT_ITERATIONS)]
+    }
+    detailed_route -output_drc $flow_dir/reports/5_3_eco_drt.rpt -verbose 1 {*}$iteration_limit
     puts "Detailed route violations after ECO: [detailed_route_num_drvs]"
 
     extract_routed $flow_dir/5_3_eco_after.spef
