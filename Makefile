@@ -256,8 +256,9 @@ $(FLOW_DIR)/stamps/5_1_grt: $(FLOW_DIR)/4_1_cts.odb flow/global_route.tcl $(BACK
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/stamps/5_1_grt
 	$(call stage,flow/global_route.tcl,5_1_grt)
 
-# Detailed route. DRT_ITERATIONS=N ends the router after N passes (a bounded
-# run that goes on with its markers); empty lets it run to the end.
+# Detailed route. DRT_ITERATIONS=N ends the router after its iteration N (0 is
+# the first pass), a bounded run that goes on with its markers; empty lets it
+# run to the end.
 DRT_ITERATIONS ?=
 export DRT_ITERATIONS
 
