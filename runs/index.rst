@@ -126,3 +126,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 21,471 after the first pass
      - 65,401 placed
      - 55.85%
+   * - :doc:`route_3`
+     - b4824e2
+     - frozen RTL from synthesis; detailed route bounded to its first pass; ECO stopped in its reroute
+     - +13.2 (routed, estimate)
+     - 0
+     - -3.0 at FF (routed, estimate)
+     - 0
+     - 16,756 after the first pass
+     - 62,408 placed
+     - 55.65%
