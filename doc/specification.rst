@@ -240,7 +240,7 @@ Data flows west to east along the middle of the block:
 Routing layers
 ~~~~~~~~~~~~~~
 
-Signals use M1 to M7. The top reserves a third of the M7 tracks for chip trigger buses that cross the block north to south. We keep them free with M7 routing blockages in evenly spaced vertical stripes across the width. The global router already removes blocked tracks from its capacity, so M7 keeps the platform's layer adjustment and gets no further cut. The hand-off LEF is written with the stripes cut out of its M7 obstruction, and a check reads the stripes back from the LEF.
+Signals use M1 to M7. The top reserves a third of the M7 tracks for chip trigger buses that cross the block north to south. We keep them free with M7 routing blockages in evenly spaced vertical stripes across the width. The global router already removes blocked tracks from its capacity, so M7 keeps the track reserve of the other upper layers (0.20 of its tracks, against 0.40 on M2 and 0.35 on M3) and gets no further cut. The hand-off LEF is written with the stripes cut out of its M7 obstruction, and a check reads the stripes back from the LEF.
 
 Power grid
 ~~~~~~~~~~
