@@ -182,6 +182,15 @@ Diagnosis. The markers follow the M9 supply straps. The grid joins the M2 rails 
 
 Within 1 um of a strap centre the largest groups are M3 shorts (2,872 of the 3,064 on M3) and M2 rechecks (1,546). The stacks' M3 landings take every vertical M3 track under a strap, and the router, which the global router had sent across those columns, shorts wires into them. The rest of the markers lie in the band west of the weight SRAMs (up to 400 a bin), where the lanes, the tower store and the clusterer sit at the highest cell density. Both are the next work: vias from the rails to the straps only a few cuts wide, or an intermediate strap layer, so that most M3 tracks under an M9 strap stay free; and global route told about the blocked columns.
 
+A trial of the power grid stage alone, on this floorplan in a scratch folder and not adopted, gave the rail-to-strap connection ``-max_columns 2``. The V3 arrays under the straps then measure:
+
+.. code-block:: none
+
+    as built:          V3 via arrays: 3061, mean width 1.180 um, widest 1.180 um, total width 3612.0 um
+    -max_columns 2:    V3 via arrays: 3061, mean width 0.154 um, widest 0.154 um, total width 471.4 um
+
+That would leave about 28 of the 33 M3 tracks under each strap free. Its cost in static drop, with two cuts a level instead of about eleven at each rail, was not measured.
+
 ECO
 ---
 
