@@ -3,10 +3,12 @@ source flow/corners.tcl
 
 # ECO ON THE ROUTED DATABASE
 # Times the routed design with parasitics extracted from its wires at SS and
-# FF. Where setup or hold misses, one round of repair follows: resize and
-# buffer on the extracted parasitics, legalize the changed cells only, destroy
-# the wires of every net whose pins changed or moved, route those nets again
-# and time the result once more. With no miss the database passes unchanged.
+# FF. Where setup misses or hold is below a small margin, cells on the
+# failing paths change threshold voltage: to RVT, which is slower, for hold,
+# and to SLVT, which is faster, for setup. ASAP7 draws the three flavours of
+# a cell with one outline and the same pins, so the wires stay as they are
+# and no cell moves; the swap is timed on the same parasitics. With no miss
+# the database passes unchanged.
 
 load_corners $flow_dir/5_2_drt.odb
 set ::clock_tree_built 1
@@ -14,13 +16,6 @@ read_constraints flow/func.sdc
 set_wire_parasitics
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-
-# Layers and track reserve as in global route, which the incremental route
-# of the repaired nets uses.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.40
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.20
 
 proc extract_routed {spef} {
     source $::platform_dir/setRC.tcl
@@ -42,69 +37,146 @@ set setup [lindex [slack_summary max slow] 0]
 set hold [expr {min([lindex [slack_summary min fast] 0], [lindex [slack_summary min slow] 0])}]
 puts [format "Routed before ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps" $setup $hold]
 
-if {$setup < 0 || $hold < 0} {
-    # Placement and masters before the repair
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    }
+# An ECO that inserted cells and routed their nets again failed twice: with
+# DRT-1231 on a pin beside a moved cell (run route_3), and, with those nets'
+# wires destroyed too, with 811,240 markers at 30% of the router's first pass
+# in 21 minutes (trial on the route_3 database). The swap needs no router.
+set hold_margin 3.0
+set setup_margin 2.0
 
-    global_route -start_incremental
-    repair_timing -setup -repair_tns 100 -setup_margin 2
-    repair_hold
-
-    # Only new and changed cells move in legalization.
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-            if {![$inst isFixed]} {
-                $inst setPlacementStatus LOCKED
-            }
-        } else {
-            lappend changed $inst
-        }
+# Worst slack of one check at one corner, in ps, to one pin or over the design.
+proc worst {check corner {pin {}}} {
+    set to {}
+    if {$pin ne ""} {
+        set to [list -to [endpoint $pin]]
     }
-    legalize
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
+    set slack 1e9
+    foreach path [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1 {*}$to] {
+        set slack [expr {min($slack, [$path slack] * 1e12)}]
     }
-    check_placement -verbose
-
-    # Nets whose pins changed or moved lose their wires and are routed again.
-    set nets {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq \
-                [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
-            continue
-        }
-        foreach pin [$inst getITerms] {
-            set net [$pin getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
-    global_route -end_incremental
-    set iteration_limit {}
-    if {[info exists ::env(DRT_ITERATIONS)] && $::env(DRT_ITERATIONS) ne ""} {
-        set iteration_limit [list -droute_end_iter $::env(DRT_ITERATIONS)]
-    }
-    detailed_route -output_drc $flow_dir/reports/5_3_eco_drt.rpt -verbose 1 {*}$iteration_limit
-    puts "Detailed route violations after ECO: [detailed_route_num_drvs]"
-
-    extract_routed $flow_dir/5_3_eco_after.spef
-    report_corners "After ECO"
+    return $slack
 }
+
+proc worst_hold {{pin {}}} {
+    return [expr {min([worst min fast $pin], [worst min slow $pin])}]
+}
+
+# Endpoint pins below a slack, worst first, of one check.
+proc failing_endpoints {check corners limit} {
+    set ends {}
+    foreach corner $corners {
+        foreach path [find_timing_paths -path_delay $check -scenes $corner -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max [expr {$limit * 1e-12}]] {
+            set pin [get_full_name [get_property $path endpoint]]
+            set slack [expr {[$path slack] * 1e12}]
+            if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
+                dict set ends $pin $slack
+            }
+        }
+    }
+    return [lsort -stride 2 -index 1 -real $ends]
+}
+
+# A pin name as the timer's object: a cell pin or a port.
+proc endpoint {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports $name]
+    }
+    return $pin
+}
+
+# Instances that drive the worst path to a pin, nearest the endpoint first.
+proc path_drivers {check corner pin} {
+    set insts {}
+    foreach path [find_timing_paths -path_delay $check -scenes $corner -to [endpoint $pin] -group_path_count 1] {
+        foreach point [get_property $path points] {
+            set point_pin [get_property $point pin]
+            if {[get_property $point_pin direction] ne "output"} continue
+            # A port has no instance.
+            if {[catch {get_cells -of_objects $point_pin} inst] || $inst eq ""} continue
+            set name [get_full_name $inst]
+            if {$name ni $insts} {
+                set insts [linsert $insts 0 $name]
+            }
+        }
+    }
+    return $insts
+}
+
+# The same cell in another flavour (suffix L, R or SL), or "" where the kit
+# has none.
+proc flavour {master to} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base from]} {
+        return ""
+    }
+    if {$from eq $to} {
+        return ""
+    }
+    set cell [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$to] 0]
+    if {$cell eq "" || [[ord::get_db] findMaster ${base}_ASAP7_75t_$to] eq "NULL"} {
+        return ""
+    }
+    return $cell
+}
+
+# Swaps the drivers of each failing endpoint's path, nearest first, one at a
+# time, and keeps a swap only where the other check's worst slack stays above
+# its floor. Returns the list of swaps kept.
+proc swap_paths {check corners margin to other_floor} {
+    set kept {}
+    foreach {pin slack} [failing_endpoints $check $corners $margin] {
+        set fixed 0
+        foreach corner $corners {
+            if {$fixed} break
+            foreach name [path_drivers $check $corner $pin] {
+                set inst [get_cells $name]
+                set master [get_property $inst ref_name]
+                set db_master [[ord::get_db] findMaster $master]
+                if {$db_master eq "NULL" || [$db_master getType] ne "CORE"} continue
+                set cell [flavour $master $to]
+                if {$cell eq ""} continue
+                set old [lindex [get_lib_cells */$master] 0]
+                replace_cell $inst $cell
+                if {$check eq "min"} {
+                    set other [worst max slow]
+                    set now [worst_hold $pin]
+                } else {
+                    set other [worst_hold]
+                    set now [worst max slow $pin]
+                }
+                if {$other < $other_floor} {
+                    replace_cell $inst $old
+                    continue
+                }
+                lappend kept [list $name [get_property $inst ref_name]]
+                if {$now >= $margin} {
+                    set fixed 1
+                    break
+                }
+            }
+        }
+        puts [format "ECO: %s %s %.1f ps -> %.1f ps" [expr {$check eq "min" ? "hold" : "setup"}] $pin $slack \
+            [expr {$check eq "min" ? [worst_hold $pin] : [worst max slow $pin]}]]
+    }
+    return $kept
+}
+
+set swaps {}
+if {$setup < 0} {
+    lappend swaps {*}[swap_paths max {slow} $setup_margin SL [expr {min($hold, $hold_margin)}]]
+    set setup [worst max slow]
+}
+# A swapped flop loads its clock net differently, which moves its
+# neighbours' clock arrival by a little: up to three rounds.
+for {set round 1} {$round <= 3 && $hold < $hold_margin} {incr round} {
+    lappend swaps {*}[swap_paths min {fast slow} $hold_margin R [expr {min($setup, $setup_margin)}]]
+    set hold [worst_hold]
+}
+foreach swap $swaps {
+    puts "ECO swap: [lindex $swap 0] -> [lindex $swap 1]"
+}
+puts "ECO: [llength $swaps] cells changed flavour"
+report_corners "After ECO"
 
 save_stage 5_3_eco

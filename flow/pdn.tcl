@@ -54,7 +54,10 @@ foreach stripe $stripes {
 add_pdn_stripe -grid core -layer M8 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.135
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+# Two columns of cuts a stack: a stack as wide as its M9 strap (1.2 um) took
+# every M3 track beneath the strap, and half of the first routed pass's
+# markers lay there (run route_3). Two columns make it 0.154 um wide.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
