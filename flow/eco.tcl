@@ -61,12 +61,13 @@ proc worst_hold {{pin {}}} {
     return [expr {min([worst min fast $pin], [worst min slow $pin])}]
 }
 
-# Endpoint pins below a slack, worst first, of one check.
+# Endpoint pins below a slack in ps (the SDC's unit), worst first, of one
+# check.
 proc failing_endpoints {check corners limit} {
     set ends {}
     foreach corner $corners {
         foreach path [find_timing_paths -path_delay $check -scenes $corner -group_path_count 100000 \
-                -endpoint_path_count 1 -slack_max [expr {$limit * 1e-12}]] {
+                -endpoint_path_count 1 -slack_max $limit] {
             set pin [get_full_name [get_property $path endpoint]]
             set slack [expr {[$path slack] * 1e12}]
             if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
