@@ -298,23 +298,25 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
 	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(FLOW_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR)
 	$(TIME) -o $(FLOW_DIR)/logs/6_gds.time env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
 		-rd design_name=goldsinny_nnc -rd in_def=$(FLOW_DIR)/6_final.def \
-		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@.new \
+		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/6_final_new.gds \
 		-rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/logs/6_gds.log; exit 1; }
 	@if grep -q '^\[ERROR\]' $(FLOW_DIR)/logs/6_gds.log; then grep '^\[ERROR\]' $(FLOW_DIR)/logs/6_gds.log; exit 1; fi
 	@cat $(FLOW_DIR)/logs/6_gds.time
-	mv $@.new $@
+	mv $(FLOW_DIR)/6_final_new.gds $@
 
 # ==========================================================================
 # HAND-OFF VIEWS
