@@ -270,7 +270,7 @@ $(FLOW_DIR)/5_2_drt.odb: $(FLOW_DIR)/stamps/5_2_drt
 
 # ECO: one round of repair on extracted parasitics where the routed design
 # misses setup or hold
-$(FLOW_DIR)/stamps/5_3_eco: $(FLOW_DIR)/5_2_drt.odb flow/eco.tcl $(BACKEND_TCL) $(FUNC_SDC) FORCE
+$(FLOW_DIR)/stamps/5_3_eco: $(FLOW_DIR)/5_2_drt.odb flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(FUNC_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(DRT_ITERATIONS))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/5_3_eco

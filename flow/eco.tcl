@@ -17,21 +17,16 @@ set_wire_parasitics
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-proc extract_routed {spef} {
-    source $::platform_dir/setRC.tcl
-    set_layer_rc -layer M8 -resistance 8.4e-3
-    set_layer_rc -layer M9 -resistance 8.9e-3
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $spef
-    file delete goldsinny_nnc.totCap
-    # ASAP7 has one set of extraction rules, so both corners read one SPEF.
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+# The SPEF comes from a session of its own (flow/extract.tcl), since
+# extraction here would drop the router's patches from the database that
+# this stage writes. ASAP7 has one set of extraction rules, so both corners
+# read one SPEF.
+set spef $flow_dir/5_3_eco_before.spef
+exec env EXTRACT_ODB=$flow_dir/5_2_drt.odb EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
 }
-
-extract_routed $flow_dir/5_3_eco_before.spef
 report_corners "Routed"
 set setup [lindex [slack_summary max slow] 0]
 set hold [expr {min([lindex [slack_summary min fast] 0], [lindex [slack_summary min slow] 0])}]
@@ -174,6 +169,109 @@ for {set round 1} {$round <= 3 && $hold < $hold_margin} {incr round} {
     lappend swaps {*}[swap_paths min {fast slow} $hold_margin R [expr {min($setup, $setup_margin)}]]
     set hold [worst_hold]
 }
+
+# PORT REGISTERS
+# Sign-off holds each register on a port path to within 5% of its clock's
+# period of the mean clock arrival, at every corner. A port register whose
+# clock comes early or late by more than that less a margin gets its clock
+# driver swapped: to RVT when early, to SLVT when late. The driver feeds
+# other registers too, so a swap is kept only where timing stays above its
+# floors and the register comes nearer the mean. In the first sign-off of
+# this outline (run route_4) one leaf buffer, BUFx8 with nine registers,
+# clocked u_nnc_control/reset_stage 49.4 ps before the mean at SS.
+set port_skew_margin 6.0
+
+# {register {clock {corner ps}}} for the registers on port paths, from the
+# sign-off SDC helper's register latencies.
+proc port_register_latencies {} {
+    set names {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+            dict set names [get_full_name $cell] 1
+        }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1] {
+        set pin [get_property $path startpoint]
+        if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+            dict set names [get_full_name $cell] 1
+        }
+    }
+    set found {}
+    set means {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        set sums {}
+        dict for {pin corners} $pins {
+            set name [sta::get_full_name [$pin instance]]
+            dict for {corner time} $corners {
+                dict lappend sums $corner [expr {$time * 1e12}]
+                if {[dict exists $names $name]} {
+                    dict set found $name $clock $corner [expr {$time * 1e12}]
+                }
+            }
+        }
+        dict for {corner values} $sums {
+            dict set means $clock $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+    }
+    return [list $found $means]
+}
+
+# Worst deviation from the mean over the corners, in ps, signed.
+proc deviation {latencies means name} {
+    set worst 0.0
+    dict for {clock corners} [dict get $latencies $name] {
+        dict for {corner time} $corners {
+            set off [expr {$time - [dict get $means $clock $corner]}]
+            if {abs($off) > abs($worst)} {
+                set worst $off
+            }
+        }
+    }
+    return $worst
+}
+
+proc clock_of {latencies name} {
+    return [lindex [dict keys [dict get $latencies $name]] 0]
+}
+
+lassign [port_register_latencies] latencies means
+set setup [worst max slow]
+set hold [worst_hold]
+set skew_swaps 0
+dict for {name clocks} $latencies {
+    set clock [clock_of $latencies $name]
+    set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
+    set off [deviation $latencies $means $name]
+    if {abs($off) <= $limit - $port_skew_margin} continue
+    set clock_pin [get_pins -of_objects [get_cells $name] -filter "is_clock == 1"]
+    set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    set driver_cell [get_cells -of_objects $driver]
+    set master [get_property $driver_cell ref_name]
+    set cell [flavour $master [expr {$off < 0 ? "R" : "SL"}]]
+    if {$cell eq ""} {
+        puts [format "ECO: port register %s clocked %+.1f ps from the mean, driver %s has no other flavour" $name $off $master]
+        continue
+    }
+    set old [lindex [get_lib_cells */$master] 0]
+    replace_cell $driver_cell $cell
+    lassign [port_register_latencies] new_latencies new_means
+    set new_off [deviation $new_latencies $new_means $name]
+    if {[worst max slow] < min($setup, $setup_margin) || [worst_hold] < min($hold, $hold_margin) \
+            || abs($new_off) >= abs($off)} {
+        replace_cell $driver_cell $old
+        puts [format "ECO: port register %s clocked %+.1f ps from the mean; swap of %s to %s undone" \
+            $name $off [get_full_name $driver_cell] [get_full_name $cell]]
+        continue
+    }
+    puts [format "ECO: port register %s clocked %+.1f ps -> %+.1f ps from the mean" $name $off $new_off]
+    lappend swaps [list [get_full_name $driver_cell] [get_property $driver_cell ref_name]]
+    set latencies $new_latencies
+    set means $new_means
+}
+
 foreach swap $swaps {
     puts "ECO swap: [lindex $swap 0] -> [lindex $swap 1]"
 }
