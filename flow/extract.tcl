@@ -5,7 +5,8 @@ source flow/load.tcl
 # that it reads, so a stage that goes on to write its database has the SPEF
 # written here, from EXTRACT_ODB into EXTRACT_SPEF. Without the patches the
 # GDS of the first sign-off (run route_4) broke V1.M2.EN.2 14,661 times.
-read_db $::env(EXTRACT_ODB)
+# Liberty sets the command units that set_layer_rc needs.
+load_design $::env(EXTRACT_ODB)
 
 # The platform leaves M8 and M9 without resistance. The values are the
 # extraction rules' sheet resistance.
