@@ -11,6 +11,20 @@ source flow/corners.tcl
 # the database passes unchanged.
 
 load_corners $flow_dir/5_2_drt.odb
+
+# The database holds LVT and RVT cells. The SLVT masters and their Liberty
+# at both corners join it here for the swaps that need a stronger cell; the
+# database that this stage writes carries them on.
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+    read_lef -library $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    foreach {corner tag} {slow SS fast FF} {
+        foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+            lassign [split $group _] name date
+            read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${name}_SLVT_${tag}_nldm_$date.lib.gz
+        }
+        read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_SLVT_${tag}_nldm_220123.lib
+    }
+}
 set ::clock_tree_built 1
 read_constraints flow/func.sdc
 set_wire_parasitics
@@ -170,6 +184,56 @@ for {set round 1} {$round <= 3 && $hold < $hold_margin} {incr round} {
     set hold [worst_hold]
 }
 
+# SLEW
+# The driver of each net with a pin over its maximum transition, at SS or
+# FF, swaps to SLVT, which drives harder. In the first sign-off of the full
+# route (run route_4) one BUFx10 of the configuration registers drove 119
+# pins at up to 331.6 ps at SS against 320.
+proc slew_violators {} {
+    set pins {}
+    foreach corner {slow fast} {
+        tee -quiet -variable report [list report_check_types -max_slew -violators -scenes $corner]
+        foreach line [split $report "\n"] {
+            if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+                dict set pins $pin 1
+            }
+        }
+    }
+    return [dict keys $pins]
+}
+
+set violators [slew_violators]
+set drivers {}
+foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver ne ""} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+}
+set setup [worst max slow]
+set hold [worst_hold]
+dict for {name _} $drivers {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    set cell [flavour $master SL]
+    if {$cell eq ""} {
+        puts "ECO: slew driver $name ($master) has no SLVT flavour"
+        continue
+    }
+    set old [lindex [get_lib_cells */$master] 0]
+    replace_cell $inst $cell
+    if {[worst max slow] < min($setup, $setup_margin) || [worst_hold] < min($hold, $hold_margin)} {
+        replace_cell $inst $old
+        puts "ECO: slew driver $name kept as $master, timing would fall below its floor"
+        continue
+    }
+    lappend swaps [list $name [get_property $inst ref_name]]
+}
+puts "ECO: [llength $violators] pins over their maximum transition before, [llength [slew_violators]] after,\
+    [dict size $drivers] drivers"
+
 # PORT REGISTERS
 # Sign-off holds each register on a port path to within 5% of its clock's
 # period of the mean clock arrival, at every corner. A port register whose
@@ -271,6 +335,55 @@ dict for {name clocks} $latencies {
     set latencies $new_latencies
     set means $new_means
 }
+
+# CLOCK BALANCE
+# The axi_clk delay chain (axi_clk_delay_*) was sized at the tree against the
+# clk tree's insertion on estimated wires. Routed and extracted, the clk tree
+# came out faster and axi_clk 50.2 ps later than clk at SS in the first
+# sign-off of the full route (run route_4), over the 5% of the clk period
+# that the two trees may differ by. Chain stages swap to SLVT, one at a
+# time, until the difference at SS and FF lies within that less a margin.
+set balance_margin 10.0
+set balance_limit [expr {0.05 * [get_property [get_clocks clk] period] - $balance_margin}]
+proc balance {means} {
+    set worst 0.0
+    foreach corner {slow fast} {
+        set off [expr {[dict get $means axi_clk $corner] - [dict get $means clk $corner]}]
+        if {abs($off) > abs($worst)} {
+            set worst $off
+        }
+    }
+    return $worst
+}
+set off [balance $means]
+puts [format "ECO: axi_clk - clk mean arrival %+.1f ps (worst corner)" $off]
+set setup [worst max slow]
+set hold [worst_hold]
+set stages {}
+foreach inst [get_cells -quiet axi_clk_delay_*] {
+    lappend stages [get_full_name $inst]
+}
+foreach stage [lsort -dictionary $stages] {
+    if {$off <= $balance_limit} break
+    set inst [get_cells $stage]
+    set master [get_property $inst ref_name]
+    set cell [flavour $master SL]
+    if {$cell eq ""} continue
+    set old [lindex [get_lib_cells */$master] 0]
+    replace_cell $inst $cell
+    lassign [port_register_latencies] new_latencies new_means
+    set new_off [balance $new_means]
+    if {[worst max slow] < min($setup, $setup_margin) || [worst_hold] < min($hold, $hold_margin) \
+            || abs($new_off) >= abs($off)} {
+        replace_cell $inst $old
+        puts "ECO: chain stage $stage kept as $master"
+        break
+    }
+    lappend swaps [list $stage [get_property $inst ref_name]]
+    set off $new_off
+    set means $new_means
+}
+puts [format "ECO: axi_clk - clk mean arrival %+.1f ps after the chain swaps (limit %.1f with the margin)" $off $balance_limit]
 
 foreach swap $swaps {
     puts "ECO swap: [lindex $swap 0] -> [lindex $swap 1]"
