@@ -74,6 +74,14 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     if {$routed} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+        # The timer takes the extracted parasitics from a SPEF. Without
+        # write_spef and read_spef it timed the routed clk tree on pin loads
+        # alone, 95 ps faster than the flow and sign-off (run route_4).
+        set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_report_[pid]_$corner.spef]
+        write_spef $spef
+        read_spef $spef
+        file delete $spef
+        file delete goldsinny_nnc.totCap
         puts "PARASITICS extracted"
     } else {
         source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
