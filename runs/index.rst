@@ -136,3 +136,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 16,756 after the first pass
      - 62,408 placed
      - 55.65%
+   * - :doc:`route_4`
+     - 551253e
+     - full route, ECO, GDS, hand-off views and ``signoff run`` in both modes
+     - +26.2 (sign-off)
+     - 0
+     - +3.6 at FF (sign-off)
+     - 0
+     - 0 (router); 0 in the judged deck rules
+     - 62,390 placed (58,330 without taps)
+     - 55.64%

@@ -2,36 +2,43 @@
 
 Goldsinny-NNC is the neural cluster classifier of a Level-1 calorimeter trigger ASIC, one instance per calorimeter region. On every bunch crossing it takes 200 tower codes on eight lanes, calibrates them through per-lane tables, finds the highest local maximum among the central 3 x 3 positions and scores the 8 x 8 x 2 window around it with an 8-neuron hidden layer and an output neuron. A 48-bit decision leaves the east edge exactly 32 cycles after the last tower word. The block is hardened flat on ASAP7 at 1.082 GHz with about 52,000 standard cells and ten SRAM macros. Configuration is over AXI4-Lite on a synchronous half-rate clock.
 
-![Routed layout after the router's first pass, run route_3](runs/layout.png)
+![Routed layout of run route_4](runs/layout.png)
 
-The picture shows the database of run `route_3` after the detailed router's first pass: table SRAMs in two rows in the western third, the weight SRAMs north and south in the centre with their pins facing the MAC array in the east, and the wires by layer. It is not a clean route (16,756 markers).
+The picture shows the final database of run `route_4`, routed clean by the detailed router: table SRAMs in two rows in the western third, the weight SRAMs north and south in the centre with their pins facing the MAC array in the east, and the wires by layer.
 
 ## Status
 
-The block is **not signed off**, and `make signoff` has not yet reached a verdict: the first full pass stopped in its ECO stage, ahead of fill, GDS, the hand-off views and the `signoff run`.
+The block is **not signed off**. `make signoff RECORD=1` runs from synthesis to a verdict in both modes (`func` and `shift`): SIGNOFF OPEN in run `route_4` (commit 551253e), with these checks failing, each listed in `signoff/pending` with its figure:
+
+- **ir**: static drop 6.35% on VDD and 6.14% on VSS against 3%. The worst lies at the table SRAMs, whose current reaches them through 0.12 um M8 straps (up to 1.1 mA a strap). The grid around the SRAMs is the next work; it needs the design rebuilt from placement on.
+- **electrical**: one BUFx10 in the configuration registers drives 119 pins, and after routing 56 of them see a transition over 320 ps at FF (worst 338.6 ps), 7 at SS (worst 320.9 ps). The routed ECO can only change the driver's threshold voltage; the fix is a margin in the repair before routing.
+
+Everything else passes: timing in both modes at SS, TT and FF, routing with no violation, DRC of the judged rules, LVS, the grid, placement, crossings, equivalence and the RTL proof, the bench on the RTL and on the synthesized and final netlists (`gatesim`), coverage and mutants. The project's own checks pass too: scan shift through all eight chains, the four-state reset run, the SLVT share, the M7 reservation in the routed database and the hand-off LEF, and the clock tree balance.
 
 RTL freeze: the RTL is frozen at commit 1ee91e8 and the outline with it (die 199.692 x 133.920 um, 26,742.75 um2, core 197.532 x 131.760 um). From freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-The first full pass (run record `route_3`) ran `make signoff RECORD=1 DRT_ITERATIONS=0` on the frozen RTL from synthesis on. Its detailed route was bounded to the router's first pass, because an unbounded route left 16,756 markers after 47 minutes and needed 11 minutes for a tenth of its second pass. Nearly half of the markers lie under the 14 M9 supply straps, where the grid's 1.2 um via stacks from the M2 rails take every M3 track; the rest lie in the dense band west of the weight SRAMs. The ECO stage then timed the routed database, repaired two hold misses and stopped in its reroute with DRT-1231. Converging the detailed route and the ECO's reroute is the next work (`route_3`, Not reached in this pass). All routed figures below come from this unfinished route and rest on the SRAMs' typical-only views, so they are estimates; figures before extraction are estimates too.
+Figures from `route_4` come from the routed, extracted design, and rest on the SRAMs' typical-only views, so those that touch the SRAMs (timing through them, power and IR drop) are estimates.
 
 | target | value | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 924 ps | WNS +13.2 ps on the first-pass route with extracted parasitics (estimate, not signed off); +36.9 ps placed with ideal clocks | `route_3`, b4824e2 |
-| hold | 0 ps slack at SS and FF | WNS -3.0 ps at FF (2 endpoints), -1.2 ps at SS (1 endpoint) on the first-pass route (estimate, not signed off) | `route_3`, b4824e2 |
-| latency | at most 35 cycles, identical | 32 cycles on every crossing, RTL and synthesized netlist of the frozen RTL from four starts; routed netlist not run | bench `workload`, 1ee91e8; `signoff --only gatesim`, fe396eb |
-| throughput | 27 cycles per decision | 27 (RTL) | bench `workload`, 665c5e0 |
-| cells | about 52,000 | 51,529 synthesized (frozen RTL, H = 8); 62,408 after the tree and repair, with 5,138 hold buffers and 4,060 taps | `route_3`, b4824e2 |
-| outline | 1.5:1, 52% starting utilization | frozen: die 199.692 x 133.920 um (26,742.75 um2), core 197.532 x 131.760 um; 52.00% after scan swap, 55.65% after global route | `route_3`, fe396eb |
-| SLVT share | at most 25% of cells | 0.00% of 58,348 standard cells (own check, global-route database) | `route_3`, b4824e2 |
-| layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | 7 stripes on 33.43% of M7 tracks, no signal shape on them at global route (own check); routed database and LEF not checked | `route_3`, b4824e2 |
-| routing and DRC | no violation | 16,756 markers after the router's first pass; DRC deck not run (no GDS) | `route_3`, b4824e2 |
-| static IR drop | at most 3% per rail | not run | |
-| power | reported on the workload | not run | |
-| clock trees | axi_clk balanced to clk within 46 ps | axi_clk - clk +27.4 ps at SS, +17.8 ps at FF; mean insertion 432.9 and 460.3 ps at SS (own check, global-route database, placement parasitics) | `route_3`, b4824e2 |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, 1ee91e8 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | `signoff --only mutants`, 1ee91e8 |
+| core clock, setup at SS with OCV | 924 ps | WNS +26.2 ps in `func` at SS, +187.2 ps at FF; `shift` (10 ns shift clock) +4,695 ps at SS; TNS 0 in both modes (sign-off) | `route_4`, 551253e |
+| hold | 0 ps slack at SS and FF | WNS +4.8 ps at SS, +3.6 ps at FF, both modes; TNS 0 (sign-off) | `route_4`, 551253e |
+| latency | at most 35 cycles, identical | 32 cycles on every crossing: RTL, synthesized and final netlist, from three random starts and from all ones | `signoff` bench and gatesim, `route_4`, 551253e |
+| throughput | 27 cycles per decision | 27 | `signoff` bench, `route_4`, 551253e |
+| cells | about 52,000 | 51,529 synthesized (frozen RTL, H = 8); 58,330 placed standard cells after the tree and repairs, with 4,060 taps and 10 SRAMs | `route_4`, 551253e |
+| outline | 1.5:1, 52% starting utilization | die 199.692 x 133.920 um (26,742.75 um2), core 197.532 x 131.760 um; 52.06% after scan swap, 55.64% final | `route_4`, 551253e |
+| SLVT share | at most 25% of cells | 0.01% of 58,330 standard cells (5 cells) (own check, final database) | `route_4`, 551253e |
+| layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | 7 stripes on 33.43% of M7 tracks; no signal or power shape on them in the routed database, and the hand-off LEF open there (own check) | `route_4`, 551253e |
+| routing and DRC | no violation; ASAP7: no class beyond a stock block's | router 0 violations; DRC deck: 0 in the judged rules on 56 of 280 windows, 13,070 markers in rules that stock blocks break too; LVS clean (metal traced to cell pins, no device extraction in the kit) | `route_4`, 551253e |
+| antenna | none | not judged: the ASAP7 technology LEF has no antenna rules | `route_4`, 551253e |
+| static IR drop | at most 3% per rail | **6.35% VDD, 6.14% VSS (miss, estimate)** | `route_4`, 551253e |
+| slew | Liberty's limits | **56 pins over 320 ps on one net (miss)** | `route_4`, 551253e |
+| power | reported on the workload | 68.6 mW on the workload, of which 55.8 mW in the SRAMs and 1.37 mW leakage (estimate) | `route_4`, 551253e |
+| clock trees | axi_clk balanced to clk within 46.2 ps | sign-off's mean arrivals: axi_clk - clk +33.9 ps at SS, +25.4 ps at FF; port skew 40.1 ps (limit 46.2); own clock report +31.4 ps at SS, +24.1 ps at FF | `route_4`, 551253e |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, `route_4`, 551253e |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | `signoff` mutants, `route_4`, 551253e |
 
-Open items with their figures are listed in `signoff/pending`.
+Open items with their figures are listed in `signoff/pending`. The run record `runs/route_4.rst` gives the tool's lines, and `runs/signoff.csv` the figures of the recorded run.
 
 ## Tools
 
