@@ -267,7 +267,7 @@ Own checks (``make -k own-checks`` inside ``make signoff``), on the final databa
     ff     axi_clk - clk        +24.1  (limit 46.2)
     CLOCK REPORT PASS
 
-All eight chains shift (six of the seven clk chains through an odd count of inverting SDFH stages, as the script expects), and the M7 stripes hold no signal or power shape in the routed database, and are open in the hand-off LEF.
+All eight chains shift; five arrive inverted, since they pass an odd number of SDFH stages, which have only QN, as the script expects. The M7 stripes hold no signal or power shape in the routed database, and are open in the hand-off LEF.
 
 What is left
 ------------
