@@ -339,7 +339,7 @@ dict for {name clocks} $latencies {
 # CLOCK BALANCE
 # The axi_clk delay chain (axi_clk_delay_*) was sized at the tree against the
 # clk tree's insertion on estimated wires. Routed and extracted, the clk tree
-# came out faster and axi_clk 50.2 ps later than clk at SS in the first
+# came out faster and axi_clk 50.5 ps later than clk at SS in the first
 # sign-off of the full route (run route_4), over the 5% of the clk period
 # that the two trees may differ by. Chain stages swap to SLVT, one at a
 # time, until the difference at SS and FF lies within that less a margin.

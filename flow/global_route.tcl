@@ -42,7 +42,9 @@ set setup [lindex [slack_summary max slow] 0]
 set hold [expr {min([lindex [slack_summary min fast] 0], [lindex [slack_summary min slow] 0])}]
 if {$setup < 0 || $hold < 0} {
     global_route -start_incremental
-    repair_design
+    # As in the placement stage (place_detail.tcl).
+    set_max_fanout 64 [current_design]
+    repair_design -slew_margin 20
     repair_timing -setup -repair_tns 100 -setup_margin 5
     repair_hold
     legalize
