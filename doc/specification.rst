@@ -245,7 +245,7 @@ Signals use M1 to M7. The top reserves a third of the M7 tracks for chip trigger
 Power grid
 ~~~~~~~~~~
 
-Power is on M8 and M9. The standard-cell rails on M1 and M2 are joined by via stacks to an M8 (horizontal) and M9 (vertical) mesh, and the block's supply pins are its M9 straps. No power via lands on a reserved M7 stripe. A first estimate of rail and via-stack resistance gives 1.9% static drop at an M9 pitch of 30 um per net over logic and 3.0% at 40 um, so the pitch over logic is 30 um or less. A strap of each net crosses every macro, which is joined from its M4 supply pins to the mesh over its own area. For static IR drop each 256 x 32 SRAM counts 2.0 mW and each 64 x 256 SRAM 4.5 mW, read every cycle. The limit is 3% per rail for this block's own drop. The chip's drop from bumps to the block's pins comes on top and is budgeted by the chip.
+Power is on M8 and M9. The standard-cell rails on M1 and M2 are joined by via stacks to an M8 (horizontal) and M9 (vertical) mesh, and the block's supply pins are its M9 straps. No power via lands on a reserved M7 stripe. A first estimate of rail and via-stack resistance gives 1.9% static drop at an M9 pitch of 30 um per net over logic and 3.0% at 40 um, so the pitch over logic is 30 um or less. A strap of each net crosses every macro, which is joined from its M4 supply pins to the mesh over its own area. As built, one M9 pair (1.2 um straps, 2.4 um apart) runs in each gap between M7 stripes, and each table SRAM, which lies between those pairs with half of it under a stripe, gets a pair of its own over its unreserved part: eleven pairs in all. The M8 straps are 0.12 um wide at a pitch of 5.4 um per net, and each SRAM's M5 straps are 0.216 um wide, so that every via of their stacks to M8 has two cuts. For static IR drop each 256 x 32 SRAM counts 2.0 mW and each 64 x 256 SRAM 4.5 mW, read every cycle. The limit is 3% per rail for this block's own drop. The chip's drop from bumps to the block's pins comes on top and is budgeted by the chip.
 
 Clock tree
 ~~~~~~~~~~
