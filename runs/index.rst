@@ -146,3 +146,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0 (router); 0 in the judged deck rules
      - 62,390 placed (58,330 without taps)
      - 55.64%
+   * - :doc:`route_5`
+     - 9fa1c7a
+     - from an empty build folder: M9 pair over each table SRAM, fanout limit 64, full route, ECO, GDS, hand-off views and ``signoff run`` in both modes: SIGNOFF PASS
+     - +5.6 (sign-off)
+     - 0
+     - +3.2 at FF (sign-off)
+     - 0
+     - 0 (router); 0 in the judged deck rules
+     - 62,920 placed (58,860 without taps)
+     - 55.93%

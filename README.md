@@ -2,43 +2,42 @@
 
 Goldsinny-NNC is the neural cluster classifier of a Level-1 calorimeter trigger ASIC, one instance per calorimeter region. On every bunch crossing it takes 200 tower codes on eight lanes, calibrates them through per-lane tables, finds the highest local maximum among the central 3 x 3 positions and scores the 8 x 8 x 2 window around it with an 8-neuron hidden layer and an output neuron. A 48-bit decision leaves the east edge exactly 32 cycles after the last tower word. The block is hardened flat on ASAP7 at 1.082 GHz with about 52,000 standard cells and ten SRAM macros. Configuration is over AXI4-Lite on a synchronous half-rate clock.
 
-![Routed layout of run route_4](runs/layout.png)
+![Routed layout of run route_5](runs/layout.png)
 
-The picture shows the final database of run `route_4`, routed clean by the detailed router: table SRAMs in two rows in the western third, the weight SRAMs north and south in the centre with their pins facing the MAC array in the east, and the wires by layer.
+The picture shows the final database of run `route_5`, routed clean by the detailed router: table SRAMs in two rows in the western third, the weight SRAMs north and south in the centre with their pins facing the MAC array in the east, and the wires by layer.
 
 ## Status
 
-The block is **not signed off**. `make signoff RECORD=1` runs from synthesis to a verdict in both modes (`func` and `shift`): SIGNOFF OPEN in run `route_4` (commit 551253e), with these checks failing, each listed in `signoff/pending` with its figure:
+`make signoff RECORD=1`, run from synthesis to a verdict in both modes (`func` and `shift`) in a fresh clone with an empty build folder, gives **SIGNOFF PASS** in run `route_5` (commit 9fa1c7a): 28 checks pass, and frozen, antenna, rebuilt, levels, faults and record are not applicable. The project's own checks pass too: scan shift through all eight chains, the four-state reset run, the SLVT share, the M7 reservation in the routed design and the hand-off LEF, and the clock tree balance.
 
-- **ir**: static drop 6.35% on VDD and 6.14% on VSS against 3%. The worst lies at the table SRAMs, whose current reaches them through 0.12 um M8 straps (up to 1.1 mA a strap). The grid around the SRAMs is the next work; it needs the design rebuilt from placement on.
-- **electrical**: one BUFx10 in the configuration registers drives 119 pins, and after routing 56 of them see a transition over 320 ps at FF (worst 338.6 ps), 7 at SS (worst 320.9 ps). The routed ECO can only change the driver's threshold voltage; the fix is a margin in the repair before routing.
+One item stays in `signoff/pending`: the locked limits plan 104,000 cells, twice the specified about 52,000, so the size check would not catch a design twice too large. The design synthesizes to 51,529 cells.
 
-Everything else passes: timing in both modes at SS, TT and FF, routing with no violation, DRC of the judged rules, LVS, the grid, placement, crossings, equivalence and the RTL proof, the bench on the RTL and on the synthesized and final netlists (`gatesim`), coverage and mutants. The project's own checks pass too: scan shift through all eight chains, the four-state reset run, the SLVT share, the M7 reservation in the routed database and the hand-off LEF, and the clock tree balance.
+Not checked: the DRC deck ran on 56 of the die's 280 windows only; antenna is not judged, as the ASAP7 technology LEF has no antenna rules. The setup margin at SS is +5.6 ps.
 
 RTL freeze: the RTL is frozen at commit 1ee91e8 and the outline with it (die 199.692 x 133.920 um, 26,742.75 um2, core 197.532 x 131.760 um). From freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-Figures from `route_4` come from the routed, extracted design, and rest on the SRAMs' typical-only views, so those that touch the SRAMs (timing through them, power and IR drop) are estimates.
+Figures from `route_5` come from the routed, extracted design, and rest on the SRAMs' typical-only views, so those that touch the SRAMs (timing through them, power and IR drop) are estimates.
 
 | target | value | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 924 ps | WNS +26.2 ps in `func` at SS, +187.2 ps at FF; `shift` (10 ns shift clock) +4,695 ps at SS; TNS 0 in both modes (sign-off) | `route_4`, 551253e |
-| hold | 0 ps slack at SS and FF | WNS +4.8 ps at SS, +3.6 ps at FF, both modes; TNS 0 (sign-off) | `route_4`, 551253e |
-| latency | at most 35 cycles, identical | 32 cycles on every crossing: RTL, synthesized and final netlist, from three random starts and from all ones | `signoff` bench and gatesim, `route_4`, 551253e |
-| throughput | 27 cycles per decision | 27 | `signoff` bench, `route_4`, 551253e |
-| cells | about 52,000 | 51,529 synthesized (frozen RTL, H = 8); 58,330 placed standard cells after the tree and repairs, with 4,060 taps and 10 SRAMs | `route_4`, 551253e |
-| outline | 1.5:1, 52% starting utilization | die 199.692 x 133.920 um (26,742.75 um2), core 197.532 x 131.760 um; 52.06% after scan swap, 55.64% final | `route_4`, 551253e |
-| SLVT share | at most 25% of cells | 0.01% of 58,330 standard cells (5 cells) (own check, final database) | `route_4`, 551253e |
+| core clock, setup at SS with OCV | 924 ps | WNS +5.6 ps in `func` at SS, +195.0 ps at FF; `shift` (10 ns shift clock) +4,668 ps at SS; TNS 0 in both modes (sign-off) | `route_5`, 9fa1c7a |
+| hold | 0 ps slack at SS and FF | WNS +9.0 ps at SS, +3.2 ps at FF, both modes; TNS 0 (sign-off) | `route_5`, 9fa1c7a |
+| latency | at most 35 cycles, identical | 32 cycles on every crossing: RTL, synthesized and final netlist, from three random starts and from all ones | `signoff` bench and gatesim, `route_5`, 9fa1c7a |
+| throughput | 27 cycles per decision | 27 | `signoff` bench, `route_5`, 9fa1c7a |
+| cells | about 52,000 | 51,529 synthesized (frozen RTL, H = 8); 58,860 standard cells after the tree and repairs, with 4,060 taps and 10 SRAMs | `route_5`, 9fa1c7a |
+| outline | 1.5:1, 52% starting utilization | die 199.692 x 133.920 um (26,742.75 um2), core 197.532 x 131.760 um; 52.57% after placement repair, 55.93% before fill | `route_5`, 9fa1c7a |
+| SLVT share | at most 25% of cells | 0.01% of 58,860 standard cells (own check, final database) | `route_5`, 9fa1c7a |
 | layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | 7 stripes on 33.43% of M7 tracks; no signal or power shape on them in the routed database, and the hand-off LEF open there (own check) | `route_4`, 551253e |
-| routing and DRC | no violation; ASAP7: no class beyond a stock block's | router 0 violations; DRC deck: 0 in the judged rules on 56 of 280 windows, 13,070 markers in rules that stock blocks break too; LVS clean (metal traced to cell pins, no device extraction in the kit) | `route_4`, 551253e |
-| antenna | none | not judged: the ASAP7 technology LEF has no antenna rules | `route_4`, 551253e |
-| static IR drop | at most 3% per rail | **6.35% VDD, 6.14% VSS (miss, estimate)** | `route_4`, 551253e |
-| slew | Liberty's limits | **56 pins over 320 ps on one net (miss)** | `route_4`, 551253e |
-| power | reported on the workload | 68.6 mW on the workload, of which 55.8 mW in the SRAMs and 1.37 mW leakage (estimate) | `route_4`, 551253e |
-| clock trees | axi_clk balanced to clk within 46.2 ps | sign-off's mean arrivals: axi_clk - clk +33.9 ps at SS, +25.4 ps at FF; port skew 40.1 ps (limit 46.2); own clock report +31.4 ps at SS, +24.1 ps at FF | `route_4`, 551253e |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, `route_4`, 551253e |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | `signoff` mutants, `route_4`, 551253e |
+| routing and DRC | no violation; ASAP7: no class beyond a stock block's | router 0 violations; DRC deck: 0 in the judged rules on 56 of 280 windows, 13,624 markers in 17 rules that stock blocks break too; LVS clean (sign-off) | `route_5`, 9fa1c7a |
+| antenna | none | not judged: the ASAP7 technology LEF has no antenna rules | `route_5`, 9fa1c7a |
+| static IR drop | at most 3% per rail | 1.69% VDD, 1.78% VSS, worst at the table SRAMs (estimate) | `route_5`, 9fa1c7a |
+| slew | Liberty's limits | no pin over its limit (sign-off electrical) | `route_5`, 9fa1c7a |
+| power | reported on the workload | 68.7 mW on the workload, of which 55.8 mW in the SRAMs and 1.37 mW leakage (estimate) | `route_5`, 9fa1c7a |
+| clock trees | axi_clk balanced to clk within 46.2 ps | port skew 40.0 ps (sign-off, limit 46.2); own clock report axi_clk - clk +32.5 ps at SS, +25.1 ps at FF | `route_5`, 9fa1c7a |
+| coverage | 90% of lines and branches | passed in sign-off (3 of 3 items) | `signoff` coverage, `route_5`, 9fa1c7a |
+| mutants | 85% of 30, 70% of 20 in control | passed in sign-off (2 of 2 items) | `signoff` mutants, `route_5`, 9fa1c7a |
 
-Open items with their figures are listed in `signoff/pending`. The run record `runs/route_4.rst` gives the tool's lines, and `runs/signoff.csv` the figures of the recorded run.
+Open items with their figures are listed in `signoff/pending`. The run record `runs/route_5.rst` gives the tool's lines, and `runs/signoff.csv` the figures of the recorded run.
 
 ## Tools
 
