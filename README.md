@@ -27,7 +27,7 @@ Figures from `route_5` come from the routed, extracted design, and rest on the S
 | cells | about 52,000 | 51,529 synthesized (frozen RTL, H = 8); 58,860 standard cells after the tree and repairs, with 4,060 taps and 10 SRAMs | `route_5`, 9fa1c7a |
 | outline | 1.5:1, 52% starting utilization | die 199.692 x 133.920 um (26,742.75 um2), core 197.532 x 131.760 um; 52.57% after placement repair, 55.93% before fill | `route_5`, 9fa1c7a |
 | SLVT share | at most 25% of cells | 0.01% of 58,860 standard cells (own check, final database) | `route_5`, 9fa1c7a |
-| layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | 7 stripes on 33.43% of M7 tracks; no signal or power shape on them in the routed database, and the hand-off LEF open there (own check) | `route_4`, 551253e |
+| layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | 7 stripes on 33.43% of M7 tracks; no signal or power shape on them in the routed database, and the hand-off LEF open there (own check) | `route_5`, 9fa1c7a |
 | routing and DRC | no violation; ASAP7: no class beyond a stock block's | router 0 violations; DRC deck: 0 in the judged rules on 56 of 280 windows, 13,624 markers in 17 rules that stock blocks break too; LVS clean (sign-off) | `route_5`, 9fa1c7a |
 | antenna | none | not judged: the ASAP7 technology LEF has no antenna rules | `route_5`, 9fa1c7a |
 | static IR drop | at most 3% per rail | 1.69% VDD, 1.78% VSS, worst at the table SRAMs (estimate) | `route_5`, 9fa1c7a |
