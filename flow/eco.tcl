@@ -50,8 +50,15 @@ puts [format "Routed before ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps" $set
 # DRT-1231 on a pin beside a moved cell (run route_3), and, with those nets'
 # wires destroyed too, with 811,240 markers at 30% of the router's first pass
 # in 21 minutes (trial on the route_3 database). The swap needs no router.
-set hold_margin 3.0
-set setup_margin 2.0
+#
+# Margins: the block leaves 6 ps of hold at SS and FF for the top. The sign-off
+# tool's notes on closing ('signoff help closing', ASAP7 at size) report flat
+# timing at a top reading hold inside a block 4 to 6 ps worse than the block
+# alone, so a block at +3 ps (run route_5, +3.2 ps at FF) may miss there. A
+# swap for hold keeps setup at or above the smaller of its routed figure and
+# 5 ps.
+set hold_margin 6.0
+set setup_margin 5.0
 
 # Worst slack of one check at one corner, in ps, to one pin or over the design.
 proc worst {check corner {pin {}}} {
