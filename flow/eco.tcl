@@ -25,8 +25,6 @@ if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
         read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_SLVT_${tag}_nldm_220123.lib
     }
 }
-set ::clock_tree_built 1
-read_constraints flow/func.sdc
 set_wire_parasitics
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -38,9 +36,24 @@ set block [ord::get_db_block]
 set spef $flow_dir/5_3_eco_before.spef
 exec env EXTRACT_ODB=$flow_dir/5_2_drt.odb EXTRACT_SPEF=$spef \
     openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+proc read_parasitics {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::spef
+    }
 }
+
+# The SDC is read with the SPEF in place, as in the final stage: its port
+# budgets take as reference the register nearest the mean clock arrival,
+# and picked on wires estimated from placement that register differs. In
+# run route_6 the SDC was read first: the ECO saw every hold path at FF at
+# +6.1 ps or more and left the rst_n input to u_axi_slave/write_orphan, which
+# the final stage read at +4.9 ps and sign-off at +5.0 ps (+12.4 ps with the
+# SDC read before the SPEF on the final database). The SPEF is read again
+# after the SDC, whose port loads are otherwise timed without it.
+read_parasitics
+set ::clock_tree_built 1
+read_constraints flow/func.sdc
+read_parasitics
 report_corners "Routed"
 set setup [lindex [slack_summary max slow] 0]
 set hold [expr {min([lindex [slack_summary min fast] 0], [lindex [slack_summary min slow] 0])}]
