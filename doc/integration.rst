@@ -38,6 +38,11 @@ Port timing
 
 Every output comes straight from a register. Tower lanes 0 to 3 take the upper half of the west edge and lanes 4 to 7 the lower half.
 
+Hold margin
+-----------
+
+The block's ECO leaves at least 6 ps of hold slack at SS and FF on its own extraction, so that flat timing at the top, which can read hold inside a block a few picoseconds worse than the block alone, keeps some margin. Run ``route_6`` signed off with +6.1 ps at FF, +8.6 ps at TT and +9.6 ps at SS in both modes. The input budgets refer to a register's clock arrival picked per corner in sign-off; the top's own timing of the real paths to ``rst_n`` and the other inputs replaces those budgets.
+
 Routing and power
 -----------------
 

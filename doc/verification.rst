@@ -62,4 +62,4 @@ Each survivor was worked through by hand. None can change an output under any in
 - A clock pin inverted at the clusterer's argmax clock gate. The stage then loads half a cycle early from registers that have already settled, which only zero-delay simulation could tell apart from the design, and it cannot.
 - The write enable of store group 20 of buffer 1 stuck at 1, alone or with its buffer term. The extra write lands at edge 25 or later after the frame's last word, while the frame's last window read is at edge 24. Complete frames cannot come closer than 25 cycles, because a frame is 25 cycles long.
 
-On the synthesized netlist (run ``gatesim_synth``) all nine runs pass from three random starts and from all ones, and on the synthesized and the final netlist of runs ``route_4`` and ``route_5`` in the ``gatesim`` check of ``signoff run`` (18 of 18 items in each), with 32 cycles on every crossing. The scan shift simulation and the four-state reset run are the project's own checks (``make own-checks``).
+On the synthesized netlist (run ``gatesim_synth``) all nine runs pass from three random starts and from all ones, and on the synthesized and the final netlist of runs ``route_4``, ``route_5`` and ``route_6`` in the ``gatesim`` check of ``signoff run`` (18 of 18 items in each), with 32 cycles on every crossing. The scan shift simulation and the four-state reset run are the project's own checks (``make own-checks``).

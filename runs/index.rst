@@ -156,3 +156,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0 (router); 0 in the judged deck rules
      - 62,920 placed (58,860 without taps)
      - 55.93%
+   * - :doc:`route_6`
+     - 3f4f34f
+     - from an empty build folder: ECO hold margin 6 ps, SDC read with the routed SPEF in the ECO; full route, GDS, hand-off views and ``signoff run`` in both modes: SIGNOFF PASS
+     - +8.0 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0 (router); 0 in the judged deck rules
+     - 62,920 placed (58,860 without taps)
+     - 55.93%
