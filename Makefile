@@ -231,7 +231,7 @@ clock-report:
 # Clock trees, routing, fill and the final database follow placement in the
 # same chain, each stage with its own stamp.
 
-BACKEND_TCL := $(FLOW_TCL) flow/corners.tcl
+BACKEND_TCL := $(FLOW_TCL) flow/corners.tcl flow/hold_classes.tcl
 
 .PHONY: cts global-route detail-route eco fill final gds handoff
 cts: $(FLOW_DIR)/4_1_cts.odb

@@ -219,6 +219,8 @@ H is a top-level parameter, planned at 6 and allowed from 4 to 8, and set to 8. 
 
 H = 6 gave 43,557 cells and H = 7 gave 48,222 (synthesis trials in the runs records). H is therefore 8, which uses the full 256-bit width of both weight SRAMs. The clusterer is larger than planned because the rule needs 52 neighbour comparators, 9 threshold comparators and 24 three-input adders, while the store is smaller because its read ports share one column reduction between three ports.
 
+The size target of about 52,000 cells is measured by the synthesized cell count of the frozen RTL, buffers included (51,529 at H = 8). The cell count in the limits of sign-off, 104,000, is a ceiling at twice that estimate, since synthesis settings alone move the count by about half. It is there to stop a runaway netlist, not to judge the size.
+
 Configuration
 -------------
 

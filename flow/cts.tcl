@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/corners.tcl
+source flow/hold_classes.tcl
 
 load_corners $flow_dir/3_3_place_detail.odb
 read_constraints flow/func.sdc
@@ -245,10 +246,19 @@ lassign [crossing_hold] count worst
 puts [format "Hold between clk and axi_clk at FF before repair: %d endpoints, worst %.1f ps" $count $worst]
 
 set cells_before [llength [$block getInsts]]
+refer_port_budgets slow
 repair_timing -setup -repair_tns 100 -setup_margin 5
 set cells_setup [llength [$block getInsts]]
+
+# Hold endpoints below the repair margin at SS or FF, by class, and the
+# buffers that the repair adds to each class.
+refer_port_budgets fast
+set hold_ends [hold_classes 10]
+set names_before [hold_instance_names]
 repair_hold
 set cells_hold [llength [$block getInsts]]
+puts "Hold endpoints below 10 ps before repair, and hold buffers added, by class:"
+report_hold_classes $hold_ends [hold_buffer_classes $hold_ends $names_before]
 puts "Repair added [expr {$cells_setup - $cells_before}] cells for setup and [expr {$cells_hold - $cells_setup}] for hold"
 lassign [crossing_hold] count worst
 puts [format "Hold between clk and axi_clk at FF after repair: %d endpoints, worst %.1f ps" $count $worst]
@@ -260,6 +270,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_corners "Repaired"
+report_port_paths "Repaired"
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 foreach corner {slow fast} {

@@ -55,7 +55,10 @@ set ::clock_tree_built 1
 read_constraints flow/func.sdc
 read_parasitics
 report_corners "Routed"
+report_port_paths "Routed"
+refer_port_budgets slow
 set setup [lindex [slack_summary max slow] 0]
+refer_port_budgets fast
 set hold [expr {min([lindex [slack_summary min fast] 0], [lindex [slack_summary min slow] 0])}]
 puts [format "Routed before ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps" $setup $hold]
 
@@ -192,11 +195,15 @@ proc swap_paths {check corners margin to other_floor} {
     return $kept
 }
 
+# Setup swaps time port paths with the SS reference registers and hold
+# swaps with the FF ones, as sign-off times those corners.
 set swaps {}
 if {$setup < 0} {
+    refer_port_budgets slow
     lappend swaps {*}[swap_paths max {slow} $setup_margin SL [expr {min($hold, $hold_margin)}]]
     set setup [worst max slow]
 }
+refer_port_budgets fast
 # A swapped flop loads its clock net differently, which moves its
 # neighbours' clock arrival by a little: up to three rounds.
 for {set round 1} {$round <= 3 && $hold < $hold_margin} {incr round} {
@@ -410,5 +417,6 @@ foreach swap $swaps {
 }
 puts "ECO: [llength $swaps] cells changed flavour"
 report_corners "After ECO"
+report_port_paths "After ECO"
 
 save_stage 5_3_eco

@@ -35,13 +35,16 @@ set ::clock_tree_built 1
 read_constraints flow/func.sdc
 read_parasitics
 report_corners "Routed"
+report_port_paths "Routed"
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 foreach corner {slow fast} {
     puts [format "Insertion delay at %s: clk %.1f ps, axi_clk %.1f ps" $corner \
         [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner]]
 }
+refer_port_budgets slow
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
     -digits 1 > $flow_dir/reports/final_setup.rpt
+refer_port_budgets fast
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
     -digits 1 > $flow_dir/reports/final_hold.rpt

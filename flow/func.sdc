@@ -42,8 +42,18 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_*]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set axi_clock [at_mean_arrival axi_clk]
+
+# Each budget counts from the register nearest its clock's mean arrival.
+# Sign-off picks that register in a session of each corner. A flow session
+# with both corners loaded defines port_reference to pick it at the corner
+# that it times (flow/corners.tcl).
+if {[info procs port_reference] eq ""} {
+    proc port_reference {clock} {
+        return [at_mean_arrival $clock]
+    }
+}
+set core_clock [port_reference clk]
+set axi_clock [port_reference axi_clk]
 
 # Tower lanes
 set_input_delay {*}$core_clock -max 425 [get_ports tower_*]

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/corners.tcl
+source flow/hold_classes.tcl
 
 load_corners $flow_dir/4_1_cts.odb
 set ::clock_tree_built 1
@@ -34,24 +35,34 @@ global_route -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_corners "Global route"
+report_port_paths "Global route"
 
 # TIMING REPAIR
 # Only when global-route parasitics show a miss. Moved cells are routed
 # again incrementally.
+refer_port_budgets slow
 set setup [lindex [slack_summary max slow] 0]
+refer_port_budgets fast
 set hold [expr {min([lindex [slack_summary min fast] 0], [lindex [slack_summary min slow] 0])}]
 if {$setup < 0 || $hold < 0} {
     global_route -start_incremental
     # As in the placement stage (place_detail.tcl).
     set_max_fanout 64 [current_design]
     repair_design -slew_margin 20
+    refer_port_budgets slow
     repair_timing -setup -repair_tns 100 -setup_margin 5
+    refer_port_budgets fast
+    set hold_ends [hold_classes 10]
+    set names_before [hold_instance_names]
     repair_hold
+    puts "Hold endpoints below 10 ps before repair, and hold buffers added, by class:"
+    report_hold_classes $hold_ends [hold_buffer_classes $hold_ends $names_before]
     legalize
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repaired.rpt -verbose
     estimate_parasitics -global_routing
     report_corners "Repaired"
+    report_port_paths "Repaired"
 }
 
 save_stage 5_1_grt

@@ -27,6 +27,7 @@ proc load_design {odb} {
 # Stops on any SDC warning, so that a constraint that matches nothing fails
 # the stage instead of leaving a path untimed.
 proc read_constraints {sdc} {
+    set ::constraints_file $sdc
     utl::teeStringBegin
     set failed [catch {read_sdc $sdc} message]
     set log [utl::teeStringEnd]

@@ -65,3 +65,10 @@ max = 0
 [[goal]]
 figure = "bench_cycles_per_decision"
 max = 27
+
+# OUTLINE
+# Frozen with the RTL: die 199.692 x 133.920 um, 1.5:1 at 52% starting
+# utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 26743
