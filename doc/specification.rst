@@ -18,7 +18,7 @@ Clocks, resets and modes
    * - ``clk``
      - 0.924 ns
      - input port, north edge centre
-     - every datapath register, about 60 clock gates, all ten SRAMs
+     - every datapath register, 112 clock gates, all ten SRAMs
    * - ``axi_clk``
      - 1.848 ns
      - input port, south edge, ``clk``/2 from the chip's divider
@@ -252,7 +252,7 @@ Power is on M8 and M9. The standard-cell rails on M1 and M2 are joined by via st
 Clock tree
 ~~~~~~~~~~
 
-``clk`` drives about 6,000 registers, about 60 clock gates and the ten SRAM clock pins. The SRAMs hang on the register tree rather than on a separate macro tree, so that their clock arrives with the flops'. ``axi_clk`` has its own small tree from the south edge, balanced to the insertion delay of the ``clk`` tree, because a 200 ps difference would need about 150 ps of hold padding on every path between them. The mean insertion delays of the two trees must agree within 5% of the core period (46 ps) at SS and at FF. Skew at the port registers stays within 5% of the period of the mean arrival.
+``clk`` drives about 6,000 registers, 112 clock gates and the ten SRAM clock pins. The SRAMs hang on the register tree rather than on a separate macro tree, so that their clock arrives with the flops'. ``axi_clk`` has its own small tree from the south edge, balanced to the insertion delay of the ``clk`` tree, because a 200 ps difference would need about 150 ps of hold padding on every path between them. The mean insertion delays of the two trees must agree within 5% of the core period (46 ps) at SS and at FF. Skew at the port registers stays within 5% of the period of the mean arrival.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind one wrapper. They cover the tower store groups, the MAC pipeline (idle 11 of 27 cycles), the weight staging register, the register file and the clusterer. The test enable is ``scan_en``. Every gate that covers flops with a reset has the reset in its enable, and control state stays on the ungated clock so that a synchronous reset always reaches it.
 
