@@ -3,7 +3,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 .PHONY: all
-all: flow check-floorplan
+all: flow
+	$(MAKE) --no-print-directory check-floorplan
 
 # ==========================================================================
 # FLOW
@@ -75,7 +76,8 @@ report-placed: $(FLOW_DIR)/reports/placed_func.rpt
 
 # CI runs the flow through placement and holds the result to the floorplan
 # and scan targets.
-ci-flow: place-detail check-floorplan
+ci-flow: place-detail
+	$(MAKE) --no-print-directory check-floorplan
 
 # Synthesis (ORFS)
 $(FLOW_DIR)/stamps/1_synth: $(RTL_FILES) flow/config.mk $(FUNC_SDC) FORCE
@@ -147,23 +149,32 @@ $(FLOW_DIR)/reports/placed_func.rpt: $(FLOW_DIR)/stamps/3_4_report_placed
 # CHECKS
 # ==========================================================================
 
+# The check builds nothing, because the stamps behind the placed database
+# would rerun placement after any change to the flow's inputs. A missing
+# database fails the check, and CI runs place-detail first.
+PLACED_ODB ?= $(FLOW_DIR)/3_3_place_detail.odb
+
 .PHONY: check-floorplan
-check-floorplan: $(FLOW_DIR)/3_3_place_detail.odb
-	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+check-floorplan:
+	FLOW_DIR=$(FLOW_DIR) PLACED_ODB=$(PLACED_ODB) openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
 
 # ==========================================================================
 # RECORDS
 # ==========================================================================
 
 # Layout picture for the README and runs/, from the latest placed or routed
-# database. The offscreen view is reduced to 16 colours to keep it small.
-PICTURE_ODB ?= $(FLOW_DIR)/3_3_place_detail.odb
+# database. The floorplan view shows macros, standard cells, the reserved M7
+# stripes and the pins; PICTURE_VIEW=routed shows the wires by layer. The
+# offscreen view is reduced to 16 flat colours to keep it small.
+PICTURE_ODB  ?= $(FLOW_DIR)/3_3_place_detail.odb
+PICTURE_VIEW ?= floorplan
+PICTURE_PNG  ?= runs/layout.png
 
 .PHONY: picture
 picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(CURDIR)/build/layout.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PICTURE_ODB) PICTURE_VIEW=$(PICTURE_VIEW) PICTURE_PNG=$(CURDIR)/build/layout.png \
 		openroad -no_init -no_splash -exit scripts/layout_picture.tcl > build/layout_picture.log 2>&1
-	convert build/layout.png -colors 16 -strip runs/layout.png
+	convert build/layout.png +dither -colors 16 -strip $(PICTURE_PNG)
 
 # ==========================================================================
 # VERIFICATION AND SIGN-OFF
@@ -203,9 +214,11 @@ ci:
 # The targets that signoff does not measure. Each check prints what it read
 # and ends with a PASS or FAIL line. They read the routed database unless
 # OWN_ODB names another, for example the placed one before routing exists,
-# and check-m7 reads the hand-off abstract back when HANDOFF_LEF names it.
-OWN_ODB     ?= $(FLOW_DIR)/6_final.odb
-HANDOFF_LEF ?= $(if $(HANDOFF_DIR),$(HANDOFF_DIR)/goldsinny_nnc.lef)
+# reset-xcheck reads the synthesized netlist SYNTH_NETLIST, and check-m7
+# reads the hand-off abstract back when HANDOFF_LEF names it.
+OWN_ODB       ?= $(FLOW_DIR)/6_final.odb
+SYNTH_NETLIST ?= $(FLOW_DIR)/1_synth.v
+HANDOFF_LEF   ?= $(if $(HANDOFF_DIR),$(HANDOFF_DIR)/goldsinny_nnc.lef)
 
 .PHONY: own-checks scan-shift reset-xcheck vt-share check-m7 clock-report
 own-checks: scan-shift reset-xcheck vt-share check-m7 clock-report
@@ -214,7 +227,7 @@ scan-shift:
 	python3 scripts/scan_shift.py $(OWN_ODB) --work build/own-checks/scan_shift
 
 reset-xcheck:
-	python3 scripts/reset_xcheck.py --netlist $(FLOW_DIR)/1_synth.v --work build/own-checks/reset_xcheck
+	python3 scripts/reset_xcheck.py --netlist $(SYNTH_NETLIST) --work build/own-checks/reset_xcheck
 
 vt-share:
 	python3 scripts/vt_share.py $(OWN_ODB)

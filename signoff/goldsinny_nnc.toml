@@ -80,3 +80,70 @@ reason = "scan flops and their chains are inserted after synthesis; scan_out is 
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# FAULTS
+# The project's own checks, each failed once. A fault's build writes a damaged
+# copy under build/faults/, and its patch points the check's make target at
+# that copy, so the command is the plain target and passes without the fault.
+[[fault]]
+patch = "tests/faults/scan_link_skips_flop.patch"
+build = "openroad -no_init -no_splash -exit -threads 4 tests/faults/scan_link_skips_flop.tcl"
+command = "make scan-shift"
+says = "fail: chain 3 expected"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+patch = "tests/faults/scan_chain_open.patch"
+build = "openroad -no_init -no_splash -exit -threads 4 tests/faults/scan_chain_open.tcl"
+command = "make scan-shift"
+says = "fail: chain 5 expected"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+patch = "tests/faults/run_bit_without_reset.patch"
+build = "python3 tests/faults/run_bit_without_reset.py"
+command = "make reset-xcheck"
+says = "netlist: unknown: cycle 0 after release, run"
+needs = ["build/flow/1_synth.v"]
+
+[[fault]]
+patch = "tests/faults/slvt_product_cells.patch"
+build = "openroad -no_init -no_splash -exit -threads 4 tests/faults/slvt_product_cells.tcl"
+command = "make vt-share"
+says = "fail: SLVT share"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+patch = "tests/faults/m7_wire_on_stripe.patch"
+build = "openroad -no_init -no_splash -exit -threads 4 tests/faults/m7_wire_on_stripe.tcl"
+command = "make check-m7"
+says = "touches a stripe"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+patch = "tests/faults/m7_stripe_closed_in_lef.patch"
+build = "python3 tests/faults/m7_stripe_closed_in_lef.py"
+command = "make check-m7"
+says = "fail: LEF obstructs M7 inside a stripe"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+patch = "tests/faults/axi_clock_chain_short.patch"
+build = "openroad -no_init -no_splash -exit -threads 4 tests/faults/axi_clock_chain_short.tcl"
+command = "make clock-report"
+says = "fail: ss: axi_clk mean insertion is"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+patch = "tests/faults/table_sram_flipped.patch"
+build = "openroad -no_init -no_splash -exit -threads 4 tests/faults/table_sram_flipped.tcl"
+command = "make check-floorplan"
+says = "lane 2 is R0, not MY"
+needs = ["build/flow/2_3_scan_swap.odb", "build/flow/3_3_place_detail.odb"]
+
+[[fault]]
+patch = "tests/faults/tower_pin_off_west.patch"
+build = "openroad -no_init -no_splash -exit -threads 4 tests/faults/tower_pin_off_west.tcl"
+command = "make check-floorplan"
+says = "tower_code[12] on south"
+needs = ["build/flow/2_3_scan_swap.odb", "build/flow/3_3_place_detail.odb"]
