@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviewers who had not written it and
      - high
      - A register file gate that opens only on a write keeps run at 1 through a core reset, and run is unknown in four-state simulation.
      - Reset in every gate enable that covers reset flops. Control state on the ungated clock.
-     - ``core_reset``; four-state Icarus run on the synthesized netlist after reset (``make reset-xcheck``, part of ``make signoff``; passed on the frozen RTL's netlist, run records ``route_3`` to ``route_6``)
+     - ``core_reset``; four-state Icarus run on the synthesized netlist after reset (``make reset-xcheck``, part of ``make signoff``; passed on the frozen RTL's netlist, run records ``route_3`` to ``route_6`` and ``release_1_0``)
    * - R8
      - medium
      - A registered READY completes a handshake after the core entered reset, and a one-cycle ``rst_n`` is never seen by ``axi_clk``.
@@ -61,12 +61,12 @@ The plan was reviewed before design work by reviewers who had not written it and
      - high
      - The product stage with a central ET register, a 150 um broadcast and four products reduced in one cycle needs about 1,000 ps against 896 ps.
      - ET and weight registers beside each MAC half. Pairs of products in one cycle, pair sums and accumulator in the next.
-     - run record ``place_h8`` (placed slack per MAC stage at SS); routed slack from sign-off, in both modes at SS and FF, in run records ``route_5`` and ``route_6`` (setup +8.0 ps at SS in ``route_6``, on a path from the control counter into the tower store, not in the MAC array)
+     - run record ``place_h8`` (placed slack per MAC stage at SS); routed slack from sign-off, in both modes at SS and FF, in run records ``route_5``, ``route_6`` and ``release_1_0`` (setup +8.6 ps at SS in ``release_1_0``, on a path from the control counter into the tower store, not in the MAC array)
    * - R11
      - medium
      - A third cut of M7 on top of the platform's adjustment leaves 28% of M7, and the stock LEF hides every free track from the top.
      - Blockage stripes only. The LEF's M7 obstruction is cut at the stripes and read back.
-     - floorplan check in CI; M7 check (``make check-m7``) of the routed database and of the hand-off LEF read back, in run records ``route_4`` to ``route_6``
+     - floorplan check in CI; M7 check (``make check-m7``) of the routed database and of the hand-off LEF read back, in run records ``route_4`` to ``route_6`` and ``release_1_0``; each own check is also seen to fail on a planted fault (sign-off faults check, ``release_1_0``)
    * - R12
      - medium
      - An outline sized from the first synthesis reads 53.4% after scan flops and taps.
@@ -76,7 +76,7 @@ The plan was reviewed before design work by reviewers who had not written it and
      - medium
      - An ``axi_clk`` tree 200 ps shorter than the ``clk`` tree needs about 150 ps of hold padding on every path between them.
      - Balance the ``axi_clk`` tree to the ``clk`` tree's insertion delay.
-     - run records ``cts_3`` and ``route_3`` (insertion delays of both trees, cross-clock hold before and after repair); run record ``route_4`` (routed and extracted, the ``clk`` tree came out 27 ps faster than built and the trees 50 ps apart at SS; the ECO's delay-chain swaps and the own clock report); run record ``route_5`` (from an empty build folder: sign-off port skew 40.0 ps against 46.2, own clock report ``axi_clk`` - ``clk`` +32.5 ps at SS and +25.1 ps at FF after the ECO); run record ``route_6`` (port skew 39.5 ps, own clock report +33.3 ps at SS and +25.9 ps at FF)
+     - run records ``cts_3`` and ``route_3`` (insertion delays of both trees, cross-clock hold before and after repair); run record ``route_4`` (routed and extracted, the ``clk`` tree came out 27 ps faster than built and the trees 50 ps apart at SS; the ECO's delay-chain swaps and the own clock report); run record ``route_5`` (from an empty build folder: sign-off port skew 40.0 ps against 46.2, own clock report ``axi_clk`` - ``clk`` +32.5 ps at SS and +25.1 ps at FF after the ECO); run record ``route_6`` (port skew 39.5 ps, own clock report +33.3 ps at SS and +25.9 ps at FF); run record ``release_1_0`` (port skew 39.7 ps, own clock report +32.5 ps at SS and +25.2 ps at FF)
    * - S1
      - medium
      - Instances whose run bits were set at different times, or that saw a late frame start, label one crossing with different numbers at the global merger.

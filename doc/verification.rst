@@ -62,4 +62,12 @@ Each survivor was worked through by hand. None can change an output under any in
 - A clock pin inverted at the clusterer's argmax clock gate. The stage then loads half a cycle early from registers that have already settled, which only zero-delay simulation could tell apart from the design, and it cannot.
 - The write enable of store group 20 of buffer 1 stuck at 1, alone or with its buffer term. The extra write lands at edge 25 or later after the frame's last word, while the frame's last window read is at edge 24. Complete frames cannot come closer than 25 cycles, because a frame is 25 cycles long.
 
-On the synthesized netlist (run ``gatesim_synth``) all nine runs pass from three random starts and from all ones, and on the synthesized and the final netlist of runs ``route_4``, ``route_5`` and ``route_6`` in the ``gatesim`` check of ``signoff run`` (18 of 18 items in each), with 32 cycles on every crossing. The scan shift simulation and the four-state reset run are the project's own checks (``make own-checks``).
+On the synthesized netlist (run ``gatesim_synth``) all nine runs pass from three random starts and from all ones, and on the synthesized and the final netlist of runs ``route_4``, ``route_5``, ``route_6`` and ``release_1_0`` in the ``gatesim`` check of ``signoff run`` (18 of 18 items in each), with 32 cycles on every crossing. The scan shift simulation and the four-state reset run are the project's own checks (``make own-checks``).
+
+Fixed latency
+-------------
+
+The latency must stay at its RTL value on every crossing of the sustained workload, on the RTL and on the netlists. In the release run ``release_1_0`` the workload run (110 crossings at 27-cycle spacing) held 32 cycles from the last tower word to decision valid on every crossing:
+
+- on the RTL, in the ``bench`` check (``bench_latency_min_cycles`` and ``bench_latency_max_cycles`` both 32, ``latency_spread_cycles`` 0)
+- on the synthesized netlist and on the final netlist, in the ``gatesim`` check, each from four starts (three random starts and all ones), where the bench compares every decision word and its cycle with the model's

@@ -166,3 +166,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0 (router); 0 in the judged deck rules
      - 62,920 placed (58,860 without taps)
      - 55.93%
+   * - :doc:`release_1_0`
+     - 13c8aa6 (flow), b15fe7f (sign-off)
+     - release 1.0 from a fresh clone and an empty build folder: port budgets referred per corner in the repairing stages, hold repair by class, faults of every own check; full route, GDS, hand-off views and ``signoff run`` in both modes: SIGNOFF PASS
+     - +8.6 (sign-off)
+     - 0
+     - +6.0 at FF (sign-off)
+     - 0
+     - 0 (router); 0 in the judged deck rules
+     - 62,923 placed (58,863 without taps)
+     - 55.93%
