@@ -224,6 +224,19 @@ Hand-off views read as the top
 - Netlist and SPEF: 401,862 instances (342,989 of them fill and tap cells without Liberty), 10 SRAMs, 59,806 nets; 59,799 nets annotated at SS and at FF. The 7 drivers without parasitics drive nothing: the four unread AXI address bits, one tie cell and two buffers on ``u_axi_slave`` request address bits 1:0.
 - GDS with the platform's technology: top cell ``goldsinny_nnc``, 199.692 x 133.920 um, 111 cells, 1,016,392 placements in the top; ``fakeram7_64x256`` and ``fakeram7_256x32`` are empty, as the kit has no SRAM layout.
 
+Release run
+-----------
+
+``signoff run signoff/goldsinny_nnc.toml --release -j 8`` on a clean checkout of the release commit aa09f1e, with the build of this run linked, so that no stage ran again:
+
+.. code-block:: none
+
+    PASS  faults       9 of 9 items passed, 227 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS goldsinny_nnc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release bars turned up nothing, and ``signoff/pending`` is empty. The record check compares this run's figures with ``runs/signoff.csv`` of the release commit.
+
 What failed or went unchecked
 -----------------------------
 

@@ -8,7 +8,7 @@ The picture is the final database of run `release_1_0`: the eight table SRAMs (T
 
 ## Release 1.0
 
-Release 1.0 is signed off. `make signoff RECORD=1`, from a fresh clone and an empty build folder, gives **SIGNOFF PASS** in both modes (`func` and `shift`) in run `release_1_0`: 29 checks pass, faults and goals (the frozen outline among them) included, and frozen, antenna, rebuilt, levels and record are not applicable. The flow stages ran at commit 13c8aa6 and the sign-off at b15fe7f, which changes no input of a flow stage. The project's own checks pass, and each of them is seen to fail on a planted fault. Every figure in the table comes from run `release_1_0`; its record is `runs/release_1_0.rst` and its figures are in `runs/signoff.csv`.
+Release 1.0 is signed off. `make signoff RECORD=1`, from a fresh clone and an empty build folder, gives **SIGNOFF PASS** in both modes (`func` and `shift`) in run `release_1_0`: 29 checks pass, faults and goals (the frozen outline among them) included, and frozen, antenna, rebuilt, levels and record are not applicable. The flow stages ran at commit 13c8aa6 and the sign-off at b15fe7f, which changes no input of a flow stage. The project's own checks pass, and each of them is seen to fail on a planted fault. The release run, `signoff run signoff/goldsinny_nnc.toml --release` on a clean checkout of the release commit aa09f1e (tag `v1.0`) with that build, gives **SIGNOFF PASS**: 30 passed, the run's record included; not applicable: frozen, antenna, rebuilt, levels. Every figure in the table comes from run `release_1_0`; its record is `runs/release_1_0.rst` and its figures are in `runs/signoff.csv`.
 
 `signoff/pending` is empty. RTL freeze is at commit 1ee91e8, with the outline (die 199.692 x 133.920 um, 26,742.75 um2, core 197.532 x 131.760 um). From freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
