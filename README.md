@@ -41,6 +41,8 @@ Open, and not checked:
 | mutants | 85% of 30, 70% of 20 in control | passed in sign-off (2 of 2 items) |
 | own checks | fail on a bad input | 9 planted faults, each caught by its check (sign-off faults) |
 
+The size target of about 52,000 cells is measured by the synthesized count. The cell bound of the sign-off limits, 104,000, is a ceiling at twice that estimate, there to stop a runaway netlist.
+
 The hand-off to the chip's top (GDS, LEF, netlist, SPEF, Liberty at SS and FF, SDC of each mode) and what it leaves out are described in the integration notes (`doc/integration.rst`).
 
 ## Tools
