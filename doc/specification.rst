@@ -259,7 +259,22 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` behind one wrapper. They cover the tower s
 Scan and cell mix
 ~~~~~~~~~~~~~~~~~
 
-The design is full scan. The flow maps flops to DFFHQN cells, swaps them to SDFH scan flops and stitches seven chains on ``clk`` and one on ``axi_clk`` by location. SDFH has only a QN output, so each chain inverts at every stage, and the shift simulation expects that.
+The design is full scan. The flow maps flops to DFFHQN cells, swaps them to SDFH scan flops and stitches seven chains on ``clk`` and one on ``axi_clk`` after global placement. SDFH has only a QN output, so each chain inverts at every stage, and the shift simulation expects that.
+
+Chains are ordered by clock branch. A branch is the set of flops behind one clock gate, or the flops on the ungated tree of a clock, so ``clk`` has 113 branches and ``axi_clk`` one. The stitch stage works as follows:
+
+- The ``clk`` branches are sorted from west to east by the centroid of their flops, and the resulting run of 6,953 flops is cut into seven chains of 993 or 994 flops. A branch is split only where a chain ends, and its western flops go to the western chain.
+- Within a chain the branches go down the western half by centroid and back up the eastern half, so that both ends lie near the scan ports on the north edge. Chains take the columns in the west-to-east order of their ``scan_in`` pins.
+- Within a branch the flops are ordered by position in bands of alternating direction, about as many bands as the square root of the flop count, starting at the end nearest the previous branch. A two-opt pass then reverses any stretch whose reversal shortens the wire.
+- The ``axi_clk`` chain holds the 112 flops of the AXI slave in one branch.
+
+Each chain therefore holds every branch in one run, and it crosses from one branch to another only where a run ends. The stage writes the order to ``scan/chain_N.txt`` and the runs to ``scan/plan.tsv``, and the placement check in CI holds the placed design to both.
+
+At every crossing a lock-up latch (``DLLx1_ASAP7_75t_L``, open while its clock is low) stands between the last flop of one run and the first flop of the next. Its clock is the net of the launching flop, so it sits on the launching branch. It passes the bit at the falling edge, which puts the capture half a period after the launch (462 ps in ``func``, 5 ns in ``shift``), and no skew between branches can break hold there. The latch adds no shift cycle and does not invert.
+
+We chose latches rather than an order in which the capture branch is clocked earlier. The tree of release 1.0 gave gated branch means from 414 to 446 ps at SS. Two branches split near the root, so the 5% OCV works on almost the whole insertion, early on the launch side and late on the capture side, and costs about 40 ps at SS and 25 ps at FF, plus 8 ps of uncertainty. A bare link (clock-to-QN and wire) is about 32 ps. An order would have needed the capture branch ahead by some 20 ps at both corners at each of the 112 crossings, while the tree stage works to bring the branch means together. The stitch also runs before the tree exists. The latches cost 112 cells of 0.219 um\ :sup:`2`, against 4,284 hold buffers on links across branches in release 1.0.
+
+Ordering by branch lengthens the scan wire, because a branch can spread over half the block (a tower store group of 64 flops covers about 90 x 60 um). Summed over the links as Manhattan distance at global placement, the chains take about 39 mm against 13 mm when ordered by position alone, in a design of about 530 mm of routed wire.
 
 Cells are LVT by default. SLVT may be used for at most 25% of the cells. The product stage is the one most likely to need it, which is why its depth is held to pairs of products.
 

@@ -15,6 +15,11 @@ proc master_area {master} {
     return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
+# CELLS THAT DRIVE NOTHING
+# Synthesis leaves a tie with two buffers on the request address bits 1:0 of
+# the AXI slave, which the register file never reads.
+puts "Cells that drive nothing, removed: [join [remove_unloaded_cells] {, }]"
+
 # AREA BUDGET
 # Flops are swapped to SDFH of the same drive after the power grid, so the
 # outline already counts the scan flops.

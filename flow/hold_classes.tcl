@@ -67,7 +67,7 @@ proc hold_classes {limit} {
                 set class port
             } elseif {[get_full_name [get_property $path startpoint_clock]] ne [get_full_name [get_property $path endpoint_clock]]} {
                 set class crossing
-            } elseif {[get_property $end_pin lib_pin_name] eq "SI"} {
+            } elseif {[get_property $end_pin lib_pin_name] eq "SI" || [string match scan_lockup_* $capture]} {
                 set launch_gate [hold_class_gate [hold_class_clock_pin $start_pin]]
                 set capture_gate [hold_class_gate [hold_class_clock_pin $end_pin]]
                 set class [expr {$launch_gate eq $capture_gate ? "scan_branch" : "scan_across"}]

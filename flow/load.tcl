@@ -114,3 +114,52 @@ proc legalize {} {
     set_placement_padding -global -left 1 -right 1
     detailed_placement
 }
+
+# Removes the cells whose outputs reach no pin or port, until none is left,
+# since removing a buffer can leave its driver without a load. Gives their
+# names and masters.
+proc remove_unloaded_cells {} {
+    set block [ord::get_db_block]
+    set removed {}
+    while 1 {
+        set unloaded {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            set outputs 0
+            set loads 0
+            foreach pin [$inst getITerms] {
+                if {![$pin isOutputSignal]} continue
+                incr outputs
+                set net [$pin getNet]
+                if {$net eq "NULL"} continue
+                incr loads [$net getBTermCount]
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} {
+                        incr loads
+                    }
+                }
+            }
+            if {$outputs && !$loads} {
+                lappend unloaded $inst
+            }
+        }
+        if {![llength $unloaded]} {
+            return $removed
+        }
+        foreach inst $unloaded {
+            lappend removed "[$inst getName] ([[$inst getMaster] getName])"
+            set nets {}
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                    lappend nets [$pin getNet]
+                }
+            }
+            odb::dbInst_destroy $inst
+            foreach net $nets {
+                if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+        }
+    }
+}

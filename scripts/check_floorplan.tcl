@@ -340,14 +340,22 @@ check m7_stripes {
 }
 
 # SCAN CHAINS
-# Each chain is traced from scan_in through SI and QN, across buffers, to
-# scan_out. Seven run on clk and one on axi_clk, and every flop is in exactly
-# one of them, in the order of its chain file.
-proc clock_root {iterm} {
+# Each chain is traced from scan_in through SI and QN, across buffers and
+# lock-up latches, to scan_out. Seven run on clk and one on axi_clk, and
+# every flop is in exactly one of them, in the order of its chain file. A
+# chain holds each clock branch in one run, passes between runs where the
+# plan does, and has a lock-up latch clocked by the launching branch at each
+# such crossing.
+set scan_dir [file join [file dirname $placed_odb] scan]
+
+# The clock port at the root of a clock pin, and the clock gate nearest the
+# pin or the port again for the ungated tree.
+proc clock_branch {iterm} {
     set net [$iterm getNet]
+    set gate ""
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
-            return [$bterm getName]
+            return [list [$bterm getName] [expr {$gate eq "" ? [$bterm getName] : $gate}]]
         }
         set driver ""
         foreach pin [$net getITerms] {
@@ -355,18 +363,23 @@ proc clock_root {iterm} {
         }
         if {$driver eq ""} break
         set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]] && $gate eq ""} {
+            set gate [$inst getName]
+        }
         set input [$inst findITerm CLK]
         if {$input eq "NULL"} { set input [$inst findITerm A] }
         if {$input eq "NULL"} break
         set net [$input getNet]
     }
-    return ""
+    return [list "" ""]
 }
 
-# The scan flops and ports that a net reaches, across repair buffers.
+# The scan flops, ports and lock-up latches that a net reaches, across
+# repair buffers.
 proc scan_loads {net} {
     set flops {}
     set ports {}
+    set latches {}
     set nets [list $net]
     while {[llength $nets]} {
         set net [lindex $nets 0]
@@ -377,28 +390,49 @@ proc scan_loads {net} {
             if {![$pin isInputSignal]} continue
             set inst [$pin getInst]
             set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "SI"} {
+            set mterm [[$pin getMTerm] getName]
+            if {[string match SDFH* $master] && $mterm eq "SI"} {
                 lappend flops $inst
-            } elseif {[string match BUF* $master]} {
+            } elseif {[string match DLL* $master] && $mterm eq "D"} {
+                lappend latches $inst
+                lappend nets [[$inst findITerm Q] getNet]
+            } elseif {[regexp {^(BUF|HB)} $master]} {
                 lappend nets [[$inst findITerm Y] getNet]
             }
         }
     }
-    return [list $flops $ports]
+    return [list $flops $ports $latches]
+}
+
+proc read_list {file} {
+    set lines {}
+    foreach line [split [read -nonewline [open $file]] "\n"] {
+        if {![string match "#*" $line]} { lappend lines $line }
+    }
+    return $lines
 }
 
 check scan_chains {
     set problems {}
     set seen {}
     set lengths {}
+    set planned_runs {}
+    foreach row [lrange [read_list $scan_dir/plan.tsv] 1 end] {
+        dict incr planned_runs [lindex [split $row \t] 0]
+    }
+    set crossings {}
+    set latch_count 0
     for {set chain 0} {$chain < 8} {incr chain} {
         set expected [expr {$chain == 7 ? "axi_clk" : "clk"}]
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set order {}
+        set runs {}
+        set branch ""
+        set launch ""
         while 1 {
-            lassign [scan_loads $net] flops ports
-            if {[llength $flops] > 1} {
+            lassign [scan_loads $net] flops ports latches
+            if {[llength $flops] > 1 || [llength $latches] > 1} {
                 lappend problems "chain $chain forks"
                 break
             }
@@ -415,20 +449,47 @@ check scan_chains {
             }
             dict set seen $inst $chain
             lappend order $inst
-            if {[clock_root [$inst findITerm CLK]] ne $expected} {
+            lassign [clock_branch [$inst findITerm CLK]] root next_branch
+            if {$root ne $expected} {
                 lappend problems "chain $chain holds [$inst getName] of another clock"
+            }
+            set latch [lindex $latches 0]
+            if {$branch ne "" && $next_branch ne $branch} {
+                if {$latch eq ""} {
+                    lappend problems "chain $chain passes from $branch to $next_branch at [$inst getName] without a lock-up latch"
+                } elseif {[lindex [clock_branch [$latch findITerm CLK]] 1] ne $branch} {
+                    lappend problems "chain $chain: lock-up latch [$latch getName] is not clocked by $branch"
+                }
+            } elseif {$latch ne ""} {
+                lappend problems "chain $chain: lock-up latch [$latch getName] inside one clock branch"
+            }
+            if {$latch ne ""} {
+                incr latch_count
+            }
+            if {$next_branch ne $branch} {
+                lappend runs $next_branch
+                set branch $next_branch
             }
             set net [[$inst findITerm QN] getNet]
         }
 
-        set file $flow_dir/scan/chain_$chain.txt
-        set listed {}
-        foreach line [split [read -nonewline [open $file]] "\n"] {
-            if {![string match "#*" $line]} { lappend listed $line }
+        # One run per branch, and the crossings of the plan
+        foreach name [lsort -unique $runs] {
+            set count [llength [lsearch -all -exact $runs $name]]
+            if {$count > 1} {
+                lappend problems "chain $chain holds branch [string map {\\ {}} $name] in $count runs"
+            }
         }
+        set planned [expr {[dict exists $planned_runs $chain] ? [dict get $planned_runs $chain] - 1 : "no"}]
+        if {[llength $runs] - 1 != $planned} {
+            lappend problems "chain $chain crosses between branches [expr {[llength $runs] - 1}] times, the plan $planned"
+        }
+        lappend crossings [expr {[llength $runs] - 1}]
+
+        set file $scan_dir/chain_$chain.txt
         set traced {}
         foreach inst $order { lappend traced [string map {\\ {}} [$inst getName]] }
-        if {$listed ne $traced} {
+        if {[read_list $file] ne $traced} {
             lappend problems "chain $chain differs from [file tail $file]"
         }
         lappend lengths [llength $order]
@@ -445,7 +506,7 @@ check scan_chains {
     if {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] > 1} {
         lappend problems "clk chains of $clk_lengths flops"
     }
-    item scan_chains [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : "lengths $lengths, $flops flops each once"}]
+    item scan_chains [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : "lengths $lengths, $flops flops each once, branch crossings $crossings as planned, $latch_count lock-up latches"}]
 }
 
 puts ""

@@ -59,6 +59,12 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored (interface note, Registers)"
 
+# LOCK-UP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lock-up latches where a chain passes from one clock branch to the next; they feed scan inputs only and hold each bit for half a period (specification, Scan and cell mix)"
+
 # SRAMS
 [[macro]]
 name = "fakeram7_256x32"
@@ -139,6 +145,13 @@ patch = "tests/faults/table_sram_flipped.patch"
 build = "openroad -no_init -no_splash -exit -threads 4 tests/faults/table_sram_flipped.tcl"
 command = "make check-floorplan"
 says = "lane 2 is R0, not MY"
+needs = ["build/flow/2_3_scan_swap.odb", "build/flow/3_3_place_detail.odb"]
+
+[[fault]]
+patch = "tests/faults/scan_branches_interleaved.patch"
+build = "openroad -no_init -no_splash -exit -threads 4 tests/faults/scan_branches_interleaved.tcl"
+command = "make check-floorplan"
+says = "in 2 runs"
 needs = ["build/flow/2_3_scan_swap.odb", "build/flow/3_3_place_detail.odb"]
 
 [[fault]]

@@ -23,4 +23,5 @@ foreach inst [$block getInsts] {
 
 file delete -force $fault_dir
 file mkdir $fault_dir
+file copy build/flow/scan $fault_dir/scan
 write_db $fault_dir/3_3_place_detail.odb

@@ -17,4 +17,5 @@ place_pin -pin_name {tower_code[12]} -layer [$layer getName] -location [list 20.
 
 file delete -force $fault_dir
 file mkdir $fault_dir
+file copy build/flow/scan $fault_dir/scan
 write_db $fault_dir/3_3_place_detail.odb
