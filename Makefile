@@ -238,6 +238,12 @@ check-m7:
 clock-report:
 	CLOCK_ODB=$(OWN_ODB) openroad -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl
 
+# Power of the last sign-off run, with the standard cells' share split into
+# internal, switching and leakage power.
+.PHONY: power-split
+power-split:
+	python3 scripts/power_split.py build/signoff/goldsinny_nnc
+
 # ==========================================================================
 # BACK END
 # ==========================================================================
@@ -378,5 +384,6 @@ RECORD ?=
 signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > build/signoff.log 2>&1; echo $$? > build/signoff.status
 	tail -40 build/signoff.log
+	$(MAKE) --no-print-directory power-split
 	$(MAKE) -k own-checks HANDOFF_DIR=$(HANDOFF_DIR)
 	@exit $$(cat build/signoff.status)

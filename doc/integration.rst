@@ -258,7 +258,9 @@ The Liberty views of the block do not rest on them, because no path from a port 
 Scan
 ----
 
-``scan_en`` is the shift enable of eight chains and the test enable of every clock gate. Every flop is a rising-edge SDFH scan flop. The chains were stitched by location after global placement, and each starts at its ``scan_in`` pin and ends at its ``scan_out`` pin on the north edge. The scan path of an SDFH runs from SI to its only output QN, so every stage inverts, and a chain of odd length delivers the complement of the bits shifted in. No chain crosses a falling edge, an inverted clock or a lock-up latch, because both trees contain buffers and clock gates only. Chains 0 to 6 include the flops behind clock gates, which ``scan_en`` opens in shift.
+``scan_en`` is the shift enable of eight chains and the test enable of every clock gate. Every flop is a rising-edge SDFH scan flop. Each chain starts at its ``scan_in`` pin and ends at its ``scan_out`` pin on the north edge. The scan path of an SDFH runs from SI to its only output QN, so every stage inverts, and a chain of odd length delivers the complement of the bits shifted in. Chains 0 to 6 include the flops behind clock gates, which ``scan_en`` opens in shift.
+
+The chains are ordered by clock branch: the flops behind one clock gate, or on the ungated tree, form one run of a chain. Where a chain passes from one branch to the next, a lock-up latch (``DLLx1_ASAP7_75t_L``, named ``scan_lockup_*``) clocked by the launching branch and open while the clock is low holds the bit for half a period. A latch adds no shift cycle and does not invert, so a chain still shifts once per flop. Both trees contain buffers and clock gates only, so no chain crosses a falling edge or an inverted clock.
 
 .. list-table::
    :header-rows: 1
@@ -266,41 +268,59 @@ Scan
    * - chain
      - clock
      - flops
+     - clock branches
+     - crossings and lock-up latches
      - at ``scan_out``
    * - 0
      - ``clk``
      - 994
+     - 23
+     - 22
      - as shifted in
    * - 1
      - ``clk``
      - 993
+     - 17
+     - 16
      - inverted
    * - 2
      - ``clk``
      - 993
+     - 22
+     - 21
      - inverted
    * - 3
      - ``clk``
      - 994
+     - 8
+     - 7
      - as shifted in
    * - 4
      - ``clk``
      - 993
+     - 16
+     - 15
      - inverted
    * - 5
      - ``clk``
      - 993
+     - 17
+     - 16
      - inverted
    * - 6
      - ``clk``
      - 993
+     - 16
+     - 15
      - inverted
    * - 7
      - ``axi_clk``
      - 112
+     - 1
+     - 0
      - as shifted in
 
-The lengths and polarities are those of run ``release_1_0``, whose scan shift simulation of the final netlist saw each pattern at its ``scan_out`` after exactly this number of shifts. The flop order of each chain is written by the scan stitch stage to ``build/flow/scan/chain_N.txt``, which is not among the hand-off views.
+The figures are those of run ``release_1_1``, whose scan shift simulation of the final netlist saw each pattern at its ``scan_out`` after exactly this number of shifts. The scan stitch stage writes the flop order of each chain to ``build/flow/scan/chain_N.txt`` and its runs and latches to ``build/flow/scan/plan.tsv``. Neither is among the hand-off views.
 
 Mode ``shift`` times both clocks at 10 ns (100 MHz) and in phase, with ``scan_en`` held at 1 and 5 ns budgets on the scan ports, and the shift simulation drives the clocks the same way. In run ``release_1_0`` the worst shift setup slack is +4.666 ns at SS, +4.759 ns at TT and +4.805 ns at FF, on the path from ``scan_in[6]`` to the first flop of its chain at SS. Hold in shift is given under Hold margin. ``scan_en`` is timed only in mode ``shift``, against the 10 ns clock, so the tester must give it a full shift cycle to settle before the first capture pulse. Capture at speed is covered by mode ``func``.
 

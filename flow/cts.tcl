@@ -30,16 +30,49 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# BUILDER DELAY BUFFERS
+# The builder pads each gate tree and the register tree up to the latest of
+# them, five BUFx12 ahead of the register tree alone (from the centre to the
+# top edge and back), and the balance below then padded the gated branches
+# to that again: 427 ps of insertion at SS in run release_1_0. The builder's
+# buffers come out here, and the balance below sets one lower target for
+# every branch.
+set builder_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match *delaybuf_* [$inst getName]]} {
+        lappend builder_buffers $inst
+    }
+}
+foreach inst $builder_buffers {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach pin [$output getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend loads $pin
+        }
+    }
+    foreach pin $loads {
+        $pin disconnect
+        $pin connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+puts "Builder delay buffers removed: [llength $builder_buffers]"
+
 # CLOCK PORT BUFFER
-# The builder leaves the clk port on its root buffer and on the first of its
-# latency buffers. One buffer at the pin drives both, so that the port sees a
-# single load, as the data ports do.
-# It stands where the builder put its root buffer, and legalization moves it
-# beside that.
+# The clk port drives the root buffers of the gate tree and of the register
+# tree. One buffer at the pin drives both, so that the port sees a single
+# load, as the data ports do.
+# It stands inside the core next to the port, so that it drives the 60 um
+# down to the roots instead of the chip's BUFx4. Legalization moves it up to
+# 20 um along the edge.
 set dbu [$block getDbUnitsPerMicron]
-lassign [[$block findInst clkbuf_0_clk] getLocation] clk_buffer_x clk_buffer_y
-set clk_buffer_x [expr {$clk_buffer_x / double($dbu)}]
-set clk_buffer_y [expr {$clk_buffer_y / double($dbu)}]
+set core [$block getCoreArea]
+set port_box [[$block findBTerm clk] getBBox]
+set clk_buffer_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2.0, [$core xMin]), [$core xMax]) / $dbu}]
+set clk_buffer_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2.0, [$core yMin] + 2.0 * $dbu), [$core yMax] - 2.0 * $dbu) / $dbu}]
 insert_buffer -net clk -buffer_cell BUFx12_ASAP7_75t_L -location [list $clk_buffer_x $clk_buffer_y] \
     -buffer_name clk_port_buffer -net_name clk_port
 puts "clk port drives [[[$block findBTerm clk] getNet] getITermCount] pin"
@@ -70,7 +103,11 @@ puts "Ungated register tree leaves: [llength $leaves]"
 
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net
 # that feeds the nearest leaf buffer. Its 25 fF pin on a shared leaf broke the
-# clock slew limit and came 60 ps after the flops.
+# clock slew limit and came 60 ps after the flops. The buffer is a BUFx12:
+# a BUFx8 there took 59 ps at SS against 30 ps for a tree stage, and left the
+# SRAM clocks up to 56 ps after the register mean, so that every input pin of
+# the late SRAMs needed hold buffers against the macro's 50 ps hold time.
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach pin $sram_pins {
     lassign [$pin getAvgXY] found x y
     set nearest ""
@@ -89,7 +126,7 @@ foreach pin $sram_pins {
 
     set sram [$pin getInst]
     set name clkbuf_sram_[llength [$block getInsts]]
-    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+    set buffer [odb::dbInst_create $block $sram_buffer $name]
     set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
@@ -99,7 +136,7 @@ foreach pin $sram_pins {
     set sram_box [$sram getBBox]
     set offset [expr {2 * [$block getDbUnitsPerMicron]}]
     if {$x < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
-        set buffer_x [expr {$x - $offset - [[$nearest getMaster] getWidth]}]
+        set buffer_x [expr {$x - $offset - [$sram_buffer getWidth]}]
     } else {
         set buffer_x [expr {$x + $offset}]
     }
@@ -111,10 +148,11 @@ global_connect
 estimate_parasitics -placement
 
 # GATED BRANCH BALANCE
-# The builder balances the clock gates' branches coarsely, and they came out
-# up to 60 ps (FF) ahead of the ungated registers, which hold every port
-# register. Delay buffers ahead of each early gate bring its branch to the
-# ungated mean, so the port registers sit near the mean arrival.
+# Without the builder's delay buffers the ungated registers, which hold
+# every port register, come out near 250 ps at SS, 60 ps ahead of the mean
+# of the gated registers. All branches meet at that mean: late gates move up
+# the tree, early gates and the register tree get delay buffers, so the port
+# registers sit near the mean arrival.
 proc clock_gate_of {pin} {
     set net [$pin getNet]
     while {1} {
@@ -147,42 +185,113 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
-set gate_cell BUFx4_ASAP7_75t_L
-set branches [branch_latencies]
-set target [mean [dict get $branches ""]]
-set dbu [$block getDbUnitsPerMicron]
-set gate_buffers 0
-dict for {gate latencies} $branches {
-    if {$gate eq ""} continue
-    set early [expr {$target - [mean $latencies]}]
-    set count [expr {int(floor($early / 20.0))}]
-    if {$count < 1} continue
-    set clock_pin [$gate findITerm CLK]
-    set net [$clock_pin getNet]
-    lassign [$gate getLocation] gate_x gate_y
+# Delay chain of count buffers ahead of an input pin, beside its instance
+proc add_delay_chain {pin count cell prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set net [$pin getNet]
+    lassign [[$pin getInst] getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
-        set name clkbuf_gate_[incr gate_buffers]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_cell] $name]
+        set name ${prefix}_[incr ::delay_buffers($prefix)]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
         set output [odb::dbNet_create $block ${name}_clk]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
-        $buffer setLocation [expr {$gate_x - ($index + 1) * $dbu}] $gate_y
+        $buffer setLocation [expr {$x - ($index + 1) * $dbu}] $y
         $buffer setPlacementStatus PLACED
         set net $output
     }
-    $clock_pin disconnect
-    $clock_pin connect $net
+    $pin disconnect
+    $pin connect $net
+}
+
+proc gated_mean {branches} {
+    set latencies {}
+    dict for {gate values} $branches {
+        if {$gate ne ""} {
+            lappend latencies {*}$values
+        }
+    }
+    return [mean $latencies]
+}
+
+# Late branches
+# A gate more than one stage after the mean of the gated registers moves up
+# to the input net of the tree buffer that drives it, at most two levels.
+proc move_late_gates {stage} {
+    set branches [branch_latencies]
+    set target [gated_mean $branches]
+    set moved 0
+    dict for {gate latencies} $branches {
+        if {$gate eq "" || [mean $latencies] - $target < $stage} continue
+        set clock_pin [$gate findITerm CLK]
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        set net [[[$driver getInst] findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        incr moved
+    }
+    global_connect
+    estimate_parasitics -placement
+    return $moved
+}
+set moved [move_late_gates 30.0]
+incr moved [move_late_gates 30.0]
+
+# Early branches and register tree
+# Gated branches below the mean of the gated registers get BUFx4 stages
+# ahead of their gate, 27 ps each at SS in the release tree. The register
+# tree, which holds every port register, gets a chain ahead of its root.
+set gate_cell BUFx4_ASAP7_75t_L
+set branches [branch_latencies]
+set target [gated_mean $branches]
+set ::delay_buffers(clkbuf_gate) 0
+dict for {gate latencies} $branches {
+    if {$gate eq ""} continue
+    set count [expr {round(($target - [mean $latencies]) / 27.0)}]
+    if {$count >= 1} {
+        add_delay_chain [$gate findITerm CLK] $count $gate_cell clkbuf_gate
+    }
 }
 global_connect
 estimate_parasitics -placement
 
-set spread {}
+# A stage drives its neighbour or the gate at 24 to 34 ps, so branches
+# still more than half a stage early get one more.
 dict for {gate latencies} [branch_latencies] {
-    lappend spread [mean $latencies]
+    if {$gate ne "" && $target - [mean $latencies] > 13.5} {
+        add_delay_chain [$gate findITerm CLK] 1 $gate_cell clkbuf_gate
+    }
 }
-puts [format "Gated branches: %d delay buffers, ungated mean %.1f ps (SS), branch means %.1f to %.1f ps" \
-    $gate_buffers $target [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+set ungated_before [mean [dict get $branches ""]]
+set register_root [[$block findInst clkbuf_regs_0_clk] findITerm A]
+set ::delay_buffers(clkbuf_regs_delay) 0
+if {$target - $ungated_before > 13.5} {
+    add_delay_chain $register_root 1 $gate_cell clkbuf_regs_delay
+    global_connect
+    estimate_parasitics -placement
+    set ungated [mean [dict get [branch_latencies] ""]]
+    set count [expr {round(($target - $ungated) / ($ungated - $ungated_before))}]
+    if {$count >= 1} {
+        add_delay_chain $register_root $count $gate_cell clkbuf_regs_delay
+    }
+}
+global_connect
+estimate_parasitics -placement
+
+set branches [branch_latencies]
+set spread {}
+dict for {gate latencies} $branches {
+    if {$gate ne ""} {
+        lappend spread [mean $latencies]
+    }
+}
+puts [format "Gated branches: %d moved up, %d delay buffers, target %.1f ps (SS), branch means %.1f to %.1f ps" \
+    $moved $::delay_buffers(clkbuf_gate) $target [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+puts [format "Register tree: %d delay buffers, ungated mean %.1f ps before, %.1f ps after (SS)" \
+    $::delay_buffers(clkbuf_regs_delay) $ungated_before [mean [dict get $branches ""]]]
 
 # AXI TREE BALANCE
 # A delay chain at the axi_clk port brings its tree to the insertion of the

@@ -39,30 +39,38 @@ report_port_paths "Global route"
 
 # TIMING REPAIR
 # Only when global-route parasitics show a miss. Moved cells are routed
-# again incrementally.
-refer_port_budgets slow
-set setup [lindex [slack_summary max slow] 0]
-refer_port_budgets fast
-set hold [expr {min([lindex [slack_summary min fast] 0], [lindex [slack_summary min slow] 0])}]
-if {$setup < 0 || $hold < 0} {
+# again incrementally. Hold buffers and the legalization after them can take
+# the setup margin back (the window read path went from +5.6 to -27.6 ps in
+# one trial), so a second round follows when setup ends below 5 ps.
+proc setup_and_hold {} {
+    refer_port_budgets slow
+    set setup [lindex [slack_summary max slow] 0]
+    refer_port_budgets fast
+    set hold [expr {min([lindex [slack_summary min fast] 0], [lindex [slack_summary min slow] 0])}]
+    return [list $setup $hold]
+}
+
+lassign [setup_and_hold] setup hold
+for {set round 1} {$round <= 2 && ($setup < ($round == 1 ? 0 : 5) || $hold < 0)} {incr round} {
     global_route -start_incremental
     # As in the placement stage (place_detail.tcl).
     set_max_fanout 64 [current_design]
     repair_design -slew_margin 20
     refer_port_budgets slow
-    repair_timing -setup -repair_tns 100 -setup_margin 5
+    repair_timing -setup -repair_tns 100 -setup_margin 10
     refer_port_budgets fast
     set hold_ends [hold_classes 10]
     set names_before [hold_instance_names]
     repair_hold
-    puts "Hold endpoints below 10 ps before repair, and hold buffers added, by class:"
+    puts "Round $round: hold endpoints below 10 ps before repair, and hold buffers added, by class:"
     report_hold_classes $hold_ends [hold_buffer_classes $hold_ends $names_before]
     legalize
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repaired.rpt -verbose
     estimate_parasitics -global_routing
-    report_corners "Repaired"
-    report_port_paths "Repaired"
+    report_corners "Repaired, round $round"
+    report_port_paths "Repaired, round $round"
+    lassign [setup_and_hold] setup hold
 }
 
 save_stage 5_1_grt

@@ -71,6 +71,8 @@ proc hold_classes {limit} {
                 set launch_gate [hold_class_gate [hold_class_clock_pin $start_pin]]
                 set capture_gate [hold_class_gate [hold_class_clock_pin $end_pin]]
                 set class [expr {$launch_gate eq $capture_gate ? "scan_branch" : "scan_across"}]
+            } elseif {[[[sta::sta_to_db_inst [get_cells -of_objects $end_pin]] getMaster] isBlock]} {
+                set class macro
             } else {
                 set class functional
             }
@@ -146,7 +148,8 @@ proc hold_instance_names {} {
 set hold_class_labels {
     scan_branch "scan SI, within one clock branch"
     scan_across "scan SI, across clock branches"
-    functional "functional D and macro pins"
+    functional "functional D"
+    macro "SRAM data, address and enable pins"
     crossing "between clk and axi_clk"
     port "port and reset paths"
     unreached "not traced to an endpoint"
