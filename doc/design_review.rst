@@ -1,7 +1,7 @@
 Goldsinny-NNC design review
 ===========================
 
-The plan was reviewed before design work by reviewers who had not written it and had only the requirements and the plan. Each finding below came with a failing case worked through the plan. A second set of cases (S1 to S4) was raised later against the plan and the requirements. Rows that name a later run are not covered yet. The fix of each is in the specification and the interface note. The last column names the bench run (``+test=NAME`` of the top-level testbench) or run record that covers the finding.
+The plan was reviewed before design work by reviewers who had not written it and had only the requirements and the plan. Each finding below came with a failing case worked through the plan. A second set of cases (S1 to S4) was raised later against the plan and the requirements, and S5 and S6 come from the hold repair table of run ``release_1_0``. Rows that name a later run are not covered yet. The fix of each is in the specification and the interface note. The last column names the bench run (``+test=NAME`` of the top-level testbench) or run record that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,13 @@ The plan was reviewed before design work by reviewers who had not written it and
      - A frame cut on the same edge as the write-1-to-clear of its flag has no defined outcome, and the cut can go unreported.
      - The setting event wins and the flag stays 1.
      - ``status``
+   * - S5
+     - medium
+     - Stitched by location, a chain links neighbouring flops behind different clock gates. Their branches split near the root and arrive up to 31 ps apart at SS, so a link with no logic (about 32 ps) fails hold. In run ``release_1_0`` 4,284 of the 5,276 hold buffers of the tree stage sat on such links, and all of them toggle in function mode.
+     - Each chain takes whole clock branches, with a lock-up latch clocked by the launching branch at every crossing (specification, Scan and cell mix).
+     - floorplan check in CI (one run per branch, the planned crossings, a latch at each) and its fault ``scan_branches_interleaved``; scan shift simulation through the latches; run record ``release_1_1`` (hold by class)
+   * - S6
+     - medium
+     - The tree builder padded every gate tree and the register tree up to the latest of them, and the flow padded the gated branches again, for 427 ps of ``clk`` insertion at SS in a 200 x 134 um block. The 5% OCV acts on almost all of it in every hold check between branches and between the clocks.
+     - The builder's delay buffers come out, and every branch meets the mean of the gated registers (specification, Clock tree).
+     - run record ``release_1_1`` (insertion, branch spread and hold table before and after)

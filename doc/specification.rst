@@ -254,6 +254,15 @@ Clock tree
 
 ``clk`` drives about 6,000 registers, 112 clock gates and the ten SRAM clock pins. The SRAMs hang on the register tree rather than on a separate macro tree, so that their clock arrives with the flops'. ``axi_clk`` has its own small tree from the south edge, balanced to the insertion delay of the ``clk`` tree, because a 200 ps difference would need about 150 ps of hold padding on every path between them. The mean insertion delays of the two trees must agree within 5% of the core period (46 ps) at SS and at FF. Skew at the port registers stays within 5% of the period of the mean arrival.
 
+The tree stage builds both trees with the flow's tree builder and then balances them itself:
+
+- The builder pads each clock gate's tree and the ungated register tree up to the latest of them with delay buffers, five of them ahead of the register tree alone. These come out.
+- Every ``clk`` branch then meets one target, the mean arrival of the gated registers. A gate more than 30 ps late takes its clock from one level higher in the tree, at most twice. An early gate gets BUFx4 stages ahead of it (about 27 ps each at SS), and the register tree gets a chain of them ahead of its root.
+- Each SRAM clock pin has a BUFx12 of its own beside it, fed from the net that feeds the nearest leaf buffer of the register tree.
+- The ``axi_clk`` tree gets a chain of BUFx4 stages at its port, as many as bring its mean insertion to that of ``clk``.
+
+Release 1.0 kept the builder's padding and padded the gated branches again up to it, which gave 427 ps of ``clk`` insertion at SS. Because two branches split near the root, the 5% OCV acts on nearly all of it on both sides of a hold check, so a shorter tree needs fewer hold buffers. The figures of the current release are in the integration notes.
+
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind one wrapper. They cover the tower store groups, the MAC pipeline (idle 11 of 27 cycles), the weight staging register, the register file and the clusterer. The test enable is ``scan_en``. Every gate that covers flops with a reset has the reset in its enable, and control state stays on the ungated clock so that a synchronous reset always reaches it.
 
 Scan and cell mix
