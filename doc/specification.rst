@@ -281,9 +281,9 @@ Each chain therefore holds every branch in one run, and it crosses from one bran
 
 At every crossing a lock-up latch (``DLLx1_ASAP7_75t_L``, open while its clock is low) stands between the last flop of one run and the first flop of the next. Its clock is the net of the launching flop, so it sits on the launching branch. It passes the bit at the falling edge, which puts the capture half a period after the launch (462 ps in ``func``, 5 ns in ``shift``), and no skew between branches can break hold there. The latch adds no shift cycle and does not invert.
 
-We chose latches rather than an order in which the capture branch is clocked earlier. The tree of release 1.0 gave gated branch means from 414 to 446 ps at SS. Two branches split near the root, so the 5% OCV works on almost the whole insertion, early on the launch side and late on the capture side, and costs about 40 ps at SS and 25 ps at FF, plus 8 ps of uncertainty. A bare link (clock-to-QN and wire) is about 32 ps. An order would have needed the capture branch ahead by some 20 ps at both corners at each of the 112 crossings, while the tree stage works to bring the branch means together. The stitch also runs before the tree exists. The latches cost 112 cells of 0.219 um\ :sup:`2`, against 4,284 hold buffers on links across branches in release 1.0.
+We chose latches rather than an order in which the capture branch is clocked earlier. In release 1.0 the gated branch means lay from 414 to 446 ps at SS, and the failing links between branches had a mean timed skew of 31.4 ps, which holds the 5% OCV on two clock paths that split near the root and the 8 ps uncertainty, against a bare link (clock-to-QN and wire) of 32.1 ps. An order pays off only where the capture branch is ahead by more than that OCV and uncertainty at both corners, while the tree stage works to bring the branch means together. The stitch also runs before the tree exists. The latches cost 112 cells of 0.219 um\ :sup:`2`, against 4,284 hold buffers on links across branches in release 1.0.
 
-Ordering by branch lengthens the scan wire, because a branch can spread over half the block (a tower store group of 64 flops covers about 90 x 60 um). Summed over the links as Manhattan distance at global placement, the chains take about 39 mm against 13 mm when ordered by position alone, in a design of about 530 mm of routed wire.
+Ordering by branch lengthens the scan wire, because a branch can spread over half the block (a tower store group of 64 flops covers about 90 x 60 um). Summed over the links as Manhattan distance at global placement, the chains of release 1.1 take 38.9 mm, against 13.2 mm for the chains by position of release 1.0, and global route grew from 533 to 555 mm (runs ``release_1_0`` and ``release_1_1``).
 
 Cells are LVT by default. SLVT may be used for at most 25% of the cells. The product stage is the one most likely to need it, which is why its depth is held to pairs of products.
 

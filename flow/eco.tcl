@@ -72,9 +72,12 @@ puts [format "Routed before ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps" $set
 # timing at a top reading hold inside a block 4 to 6 ps worse than the block
 # alone, so a block at +3 ps (run route_5, +3.2 ps at FF) may miss there. A
 # swap for hold keeps setup at or above the smaller of its routed figure and
-# 5 ps.
+# the setup margin.
+# Setup swaps run wherever setup is below 10 ps and aim at 10 ps. The first
+# routed database of release 1.1 came out 13.7 ps below its global-route
+# figure (+11.3 to -2.4 ps), and swaps that aimed at 5 ps left +6.9 ps.
 set hold_margin 6.0
-set setup_margin 5.0
+set setup_margin 10.0
 
 # Worst slack of one check at one corner, in ps, to one pin or over the design.
 proc worst {check corner {pin {}}} {
@@ -198,7 +201,7 @@ proc swap_paths {check corners margin to other_floor} {
 # Setup swaps time port paths with the SS reference registers and hold
 # swaps with the FF ones, as sign-off times those corners.
 set swaps {}
-if {$setup < 0} {
+if {$setup < $setup_margin} {
     refer_port_budgets slow
     lappend swaps {*}[swap_paths max {slow} $setup_margin SL [expr {min($hold, $hold_margin)}]]
     set setup [worst max slow]
