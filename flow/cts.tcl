@@ -61,6 +61,55 @@ foreach inst $builder_buffers {
 }
 puts "Builder delay buffers removed: [llength $builder_buffers]"
 
+# REGISTERS ON UPPER TREE NETS
+# The builder can leave a register on a net that also drives leaf buffers,
+# far from that net's driver. One flop of the operand gate of half 1 sat
+# 94 um from its BUFx12 and its clock pin reached 104.6 ps of slew at TT
+# against the 60 ps limit (first sign-off of release 1.1). Such a register
+# moves to a leaf buffer on the same net within 10 um of it, which keeps its
+# branch. With no leaf that near, it stays.
+set dbu [$block getDbUnitsPerMicron]
+set moved_registers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set leaves {}
+    set registers {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set master [[[$pin getInst] getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend leaves [$pin getInst]
+        } elseif {[[[$pin getInst] getMaster] isSequential]} {
+            lappend registers $pin
+        }
+    }
+    if {![llength $leaves]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach pin $registers {
+        lassign [$pin getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= 20 * $dbu} continue
+        set nearest ""
+        set nearest_distance 1e18
+        foreach leaf $leaves {
+            lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $leaf
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest_distance > 10 * $dbu} continue
+        $pin disconnect
+        $pin connect [[$nearest findITerm Y] getNet]
+        incr moved_registers
+        puts [format "%s moves from %s to %s, %.1f um away" [[$pin getInst] getName] [$net getName] \
+            [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+    }
+}
+puts "Registers moved off upper tree nets: $moved_registers"
+
 # CLOCK PORT BUFFER
 # The clk port drives the root buffers of the gate tree and of the register
 # tree. One buffer at the pin drives both, so that the port sees a single
