@@ -4,7 +4,8 @@ set fault_dir build/faults/scan_link_skips_flop
 read_db $source_odb
 set block [ord::get_db_block]
 
-# The next scan flop whose SI a net reaches, across repair and hold buffers.
+# The next scan flop whose SI a net reaches, across repair and hold buffers
+# and lock-up latches.
 proc next_flop {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -13,8 +14,14 @@ proc next_flop {net} {
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             return $inst
         }
+        set output ""
         if {[regexp {^(BUF|HB)} $master]} {
-            set flop [next_flop [[$inst findITerm Y] getNet]]
+            set output [$inst findITerm Y]
+        } elseif {[string match DLL* $master] && [[$iterm getMTerm] getName] eq "D"} {
+            set output [$inst findITerm Q]
+        }
+        if {$output ne ""} {
+            set flop [next_flop [$output getNet]]
             if {$flop ne ""} {
                 return $flop
             }
