@@ -3,7 +3,7 @@ Goldsinny-NNC integration notes
 
 The trigger ASIC's top level places 24 instances of ``goldsinny_nnc``, one per calorimeter region. Each instance is a hard block of 199.692 x 133.920 um on ASAP7 with its own clock trees, power grid and scan chains, and it takes its towers on the west edge and sends its decision from the east edge. The ports and registers are defined in *Goldsinny-NNC interface*.
 
-Measured figures are those of run ``release_1_0``, the release 1.0 build (flow at commit 13c8aa6, sign-off at b15fe7f), and each is given once, in the section it belongs to. Figures that rest on the typical-only SRAM views are marked as estimates.
+Measured figures are those of run ``release_1_1``, the release 1.1 build (commit d8941ff), and each is given once, in the section it belongs to. The outline, pins, M7 openings and supply pins are the same as in release 1.0. Figures that rest on the typical-only SRAM views are marked as estimates.
 
 Placement
 ---------
@@ -11,7 +11,7 @@ Placement
 Pins by edge
 ~~~~~~~~~~~~
 
-Every signal pin other than ``clk`` is a stub of 0.024 x 0.084 um at the outline, on a track of the ASAP7 grid counted from the block origin. Within a group the pins sit on every second track (0.096 um apart). The spans below are read from the hand-off LEF of run ``release_1_0`` and give the lower or left edge of the first and last pin, in um from the block origin.
+Every signal pin other than ``clk`` is a stub of 0.024 x 0.084 um at the outline, on a track of the ASAP7 grid counted from the block origin. Within a group the pins sit on every second track (0.096 um apart). The spans below are read from the hand-off LEF of run ``release_1_1`` and give the lower or left edge of the first and last pin, in um from the block origin.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,7 @@ Signal routing inside the block uses M1 to M7, and power uses M8 and M9. The LEF
 M7 openings
 ~~~~~~~~~~~
 
-A third of the M7 tracks is left free for the chip's trigger buses in seven vertical stripes, each 9.504 um wide and as tall as the block. The floorplan stage places them at ceil(width / 30 um) stripes across the width, each holding a seventh of a third of the tracks in whole tracks, with the first at the west edge. The block has no signal or supply shape on M7 inside them. Run ``release_1_0`` has 1,043 of the block's 3,120 M7 tracks in the stripes (33.43%), and the hand-off LEF leaves exactly these x ranges open:
+A third of the M7 tracks is left free for the chip's trigger buses in seven vertical stripes, each 9.504 um wide and as tall as the block. The floorplan stage places them at ceil(width / 30 um) stripes across the width, each holding a seventh of a third of the tracks in whole tracks, with the first at the west edge. The block has no signal or supply shape on M7 inside them. Run ``release_1_1`` has 1,043 of the block's 3,120 M7 tracks in the stripes (33.43%), and the hand-off LEF leaves exactly these x ranges open:
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +100,7 @@ A third of the M7 tracks is left free for the chip's trigger buses in seven vert
 Supply pins
 ~~~~~~~~~~~
 
-In the LEF of run ``release_1_0`` the block's supply pins are its eleven pairs of M9 straps, each strap 1.2 um wide, with the VSS strap 2.4 um east of its VDD strap. Seven pairs run in the gaps between M7 stripes, and four more cross the table SRAMs over their parts outside the stripes. The straps run from y 1.071 to 132.849 um (some VSS straps from 1.040 to 132.880 um), so they stop about 1 um short of the north and south edges. M8 and M9 are obstructed elsewhere over the outline, so the chip's grid crosses the block on the Pad layer and joins every strap by V9 vias.
+In the LEF of run ``release_1_1`` the block's supply pins are its eleven pairs of M9 straps, each strap 1.2 um wide, with the VSS strap 2.4 um east of its VDD strap. Seven pairs run in the gaps between M7 stripes, and four more cross the table SRAMs over their parts outside the stripes. The straps run from y 1.071 to 132.849 um (some VSS straps from 1.040 to 132.880 um), so they stop about 1 um short of the north and south edges. M8 and M9 are obstructed elsewhere over the outline, so the chip's grid crosses the block on the Pad layer and joins every strap by V9 vias.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +157,7 @@ In the LEF of run ``release_1_0`` the block's supply pins are its eleven pairs o
 Static IR drop share
 ~~~~~~~~~~~~~~~~~~~~
 
-The limit is 3% per rail from the bumps to every cell, and the chip's drop down to the block's M9 pins adds to the block's own drop. Sign-off measures the block's share with ideal supplies on its eleven straps of each net, at the workload power of the Power section, as a percentage of the 0.7 V typical supply. The worst point of both rails lies at a table SRAM. The table gives the block's drop in run ``release_1_0`` and what is left for the chip's grid, rounded down. Both rest on the assumed SRAM power and are estimates.
+The limit is 3% per rail from the bumps to every cell, and the chip's drop down to the block's M9 pins adds to the block's own drop. Sign-off measures the block's share with ideal supplies on its eleven straps of each net, at the workload power of the Power section, as a percentage of the 0.7 V typical supply. The worst point of both rails lies at the BUFx12 that clocks the weight SRAM of half 1, in the centre of the south half. The table gives the block's drop in run ``release_1_1`` and what is left for the chip's grid, rounded down. Both rest on the assumed SRAM power and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -167,20 +167,20 @@ The limit is 3% per rail from the bumps to every cell, and the chip's drop down 
      - worst at
      - left for the chip's grid
    * - VDD
-     - 1.6924% (11.8 mV)
-     - table SRAM of lane 3
-     - 1.30% (9.1 mV)
+     - 1.7306% (12.1 mV)
+     - clock buffer of the weight SRAM of half 1
+     - 1.26% (8.8 mV)
    * - VSS
-     - 1.7787% (12.5 mV)
-     - table SRAM of lane 4
-     - 1.22% (8.5 mV)
+     - 2.3546% (16.5 mV)
+     - clock buffer of the weight SRAM of half 1
+     - 0.64% (4.4 mV)
 
 Clocks
 ------
 
 ``clk`` enters at the north edge and ``axi_clk`` at the south edge. ``axi_clk`` must come from the chip's divider of ``clk``, with its rising edges on every other ``clk`` rising edge. The block has no synchronizer between them and times them as one clock family. Its two trees are balanced to each other inside the block, and the Liberty views carry the insertion delay of each tree as its minimum and maximum clock tree path, so the chip's clock tree can balance against them.
 
-The port budgets count from the mean clock arrival at the block's registers, not from the clock pins. The chip's tree must therefore treat each instance's ``clk`` and ``axi_clk`` pins as sinks with the block's insertion delay, so that the registers inside see their clock with the chip's registers at the other end of each port. In the views of run ``release_1_0`` the ``clk`` insertion runs from 291.7 to 423.0 ps at SS and from 181.4 to 277.9 ps at FF, and ``axi_clk`` from 417.8 to 435.1 ps at SS and from 249.8 to 261.6 ps at FF. Timed with an ideal clock at the instance pins, every interface meets its budget with margin (run record ``release_1_0``, section Hand-off views read as the top). A trial on the views of run ``route_6``, with the clock at the pins at the time of the chip's own registers, and no insertion credit, missed setup at SS on the decision output by 141 ps and hold at FF on the tower inputs by 180 ps.
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pins. The chip's tree must therefore treat each instance's ``clk`` and ``axi_clk`` pins as sinks with the block's insertion delay, so that the registers inside see their clock with the chip's registers at the other end of each port. In the views of run ``release_1_1`` the ``clk`` insertion runs from 243.1 to 345.3 ps at SS and from 150.6 to 220.0 ps at FF, and ``axi_clk`` from 313.5 to 333.0 ps at SS and from 183.1 to 198.2 ps at FF. Release 1.0 had 291.7 to 423.0 ps and 181.4 to 277.9 ps on ``clk``, so a top that used its views must take the new insertion. Timed with an ideal clock at the instance pins, every interface meets its budget with margin (run record ``release_1_1``, section Hand-off views read as the top). A trial on the views of run ``route_6``, with the clock at the pins at the time of the chip's own registers, and no insertion credit, missed setup at SS on the decision output by 141 ps and hold at FF on the tower inputs by 180 ps.
 
 Skew between ``clk`` and ``axi_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,16 +236,17 @@ Every output comes straight from a register. The input budgets refer to a regist
 Hold margin
 -----------
 
-The block's ECO leaves at least 6 ps of hold slack at SS and FF on its own extraction, so that flat timing at the top, which can read hold inside a block a few picoseconds worse than the block alone, keeps some margin. Run ``release_1_0`` signed off with hold slack of +6.0 ps at FF, +10.7 ps at TT and +11.1 ps at SS, the same in both modes.
+The block's ECO leaves at least 6 ps of hold slack at SS and FF on its own extraction, so that flat timing at the top, which can read hold inside a block a few picoseconds worse than the block alone, keeps some margin. Run ``release_1_1`` signed off with hold slack of +6.4 ps at FF, +16.5 ps at TT and +27.7 ps at SS, the same in both modes.
 
 Power
 -----
 
-Sign-off reports power on the testbench's sustained workload (``+test=workload``, about 110 crossings at 27-cycle spacing) in mode ``func`` at the typical corner (TT, 0.7 V, 25 C), with activity from a simulation without cell delays, so glitch power is left out. The figures of run ``release_1_0`` are estimates because the SRAM power is assumed:
+Sign-off reports power on the testbench's sustained workload (``+test=workload``, about 110 crossings at 27-cycle spacing) in mode ``func`` at the typical corner (TT, 0.7 V, 25 C), with activity from a simulation without cell delays, so glitch power is left out. The figures of run ``release_1_1`` are estimates because the SRAM power is assumed:
 
-- 68.70 mW in all, so 24 instances draw about 1.65 W.
-- 55.82 mW in the ten SRAMs, of which 30.82 mW comes from their typical Liberty view and 25.00 mW is the assumed read power (2.0 mW for each 256 x 32 and 4.5 mW for each 64 x 256 macro, read every cycle). The standard cells take the remaining 12.9 mW.
-- 1.37 mW of leakage, of which 1.29 mW is the SRAMs' typical leakage.
+- 68.13 mW in all, so 24 instances draw about 1.64 W.
+- 55.82 mW in the ten SRAMs, of which 30.82 mW comes from their typical Liberty view and 25.00 mW is the assumed read power (2.0 mW for each 256 x 32 and 4.5 mW for each 64 x 256 macro, read every cycle).
+- 12.302 mW in the standard cells: 7.280 mW internal, 4.937 mW switching and 0.084 mW leakage (``make power-split``).
+- 1.37 mW of leakage in all, of which 1.29 mW is the SRAMs' typical leakage.
 
 These figures rest on the typical-only SRAM views:
 
@@ -322,7 +323,7 @@ The chains are ordered by clock branch: the flops behind one clock gate, or on t
 
 The figures are those of run ``release_1_1``, whose scan shift simulation of the final netlist saw each pattern at its ``scan_out`` after exactly this number of shifts. The scan stitch stage writes the flop order of each chain to ``build/flow/scan/chain_N.txt`` and its runs and latches to ``build/flow/scan/plan.tsv``. Neither is among the hand-off views.
 
-Mode ``shift`` times both clocks at 10 ns (100 MHz) and in phase, with ``scan_en`` held at 1 and 5 ns budgets on the scan ports, and the shift simulation drives the clocks the same way. In run ``release_1_0`` the worst shift setup slack is +4.666 ns at SS, +4.759 ns at TT and +4.805 ns at FF, on the path from ``scan_in[6]`` to the first flop of its chain at SS. Hold in shift is given under Hold margin. ``scan_en`` is timed only in mode ``shift``, against the 10 ns clock, so the tester must give it a full shift cycle to settle before the first capture pulse. Capture at speed is covered by mode ``func``.
+Mode ``shift`` times both clocks at 10 ns (100 MHz) and in phase, with ``scan_en`` held at 1 and 5 ns budgets on the scan ports, and the shift simulation drives the clocks the same way. In run ``release_1_1`` the worst shift setup slack is +4.667 ns at SS, +4.749 ns at TT and +4.800 ns at FF. Hold in shift is given under Hold margin. ``scan_en`` is timed only in mode ``shift``, against the 10 ns clock, so the tester must give it a full shift cycle to settle before the first capture pulse. Capture at speed is covered by mode ``func``.
 
 Hand-off views
 --------------
@@ -342,7 +343,7 @@ Hand-off views
      - all
      - final layout, with the standard cells as instances of the ASAP7 cell layouts
      - ``make gds`` (KLayout, from the final DEF), copied by ``make handoff``
-     - SRAM layout. The fakeram macros have no GDS, so the GDS holds them as empty cells. The DRC deck of run ``release_1_0`` ran on 56 of the die's 280 windows.
+     - SRAM layout. The fakeram macros have no GDS, so the GDS holds them as empty cells. The DRC deck of run ``release_1_1`` ran on 56 of the die's 280 windows.
    * - ``goldsinny_nnc.lef``
      - all
      - outline, signal pins on M4 and M5, supply pins on M9, obstructions over the outline with the M7 openings cut out
@@ -350,7 +351,7 @@ Hand-off views
      - antenna data, since the ASAP7 technology has no antenna rules
    * - ``goldsinny_nnc.v``
      - all
-     - final netlist with scan chains, clock trees, repair buffers, taps and fill cells
+     - final netlist with scan chains and their lock-up latches, clock trees, repair buffers, taps and fill cells
      - ``flow/abstract.tcl`` (``write_verilog``)
      - supply connections, and models of the fakeram macros (their simulation models are ``tb/fakeram7_*.sv``)
    * - ``goldsinny_nnc_ss.lib``

@@ -277,7 +277,7 @@ Chains are ordered by clock branch. A branch is the set of flops behind one cloc
 - Within a branch the flops are ordered by position in bands of alternating direction, about as many bands as the square root of the flop count, starting at the end nearest the previous branch. A two-opt pass then reverses any stretch whose reversal shortens the wire.
 - The ``axi_clk`` chain holds the 112 flops of the AXI slave in one branch.
 
-Each chain therefore holds every branch in one run, and it crosses from one branch to another only where a run ends. The stage writes the order to ``scan/chain_N.txt`` and the runs to ``scan/plan.tsv``, and the placement check in CI holds the placed design to both.
+Each chain therefore holds every branch in one run, and it crosses from one branch to another only where a run ends. The stage writes the order to ``scan/chain_N.txt`` and the runs to ``scan/plan.tsv``, and the floorplan check in CI holds the placed design to both.
 
 At every crossing a lock-up latch (``DLLx1_ASAP7_75t_L``, open while its clock is low) stands between the last flop of one run and the first flop of the next. Its clock is the net of the launching flop, so it sits on the launching branch. It passes the bit at the falling edge, which puts the capture half a period after the launch (462 ps in ``func``, 5 ns in ``shift``), and no skew between branches can break hold there. The latch adds no shift cycle and does not invert.
 

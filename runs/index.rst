@@ -176,3 +176,23 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0 (router); 0 in the judged deck rules
      - 62,923 placed (58,863 without taps)
      - 55.93%
+   * - :doc:`tree_1_1`
+     - ef96d0c to 881e6e2
+     - tree stage and global route: tree study on the placement of release_1_0, then four trials on the chains by clock branch
+     - +11.3 (global route, trial D)
+     - 0
+     - +10.0 at FF (global route, trial D)
+     - 0
+     - not run
+     - 55,021 without taps (global route, trial D)
+     - 54.47%
+   * - :doc:`release_1_1`
+     - 881e6e2 (through the scan stitch), d8941ff (from the tree stage on)
+     - release 1.1 from a fresh clone and an empty build folder: chains by clock branch with lock-up latches, shorter tree, two global-route repair rounds, ECO aimed at 10 ps; full route, GDS, hand-off views and ``signoff run`` in both modes: SIGNOFF PASS
+     - +9.8 (sign-off)
+     - 0
+     - +6.4 at FF (sign-off)
+     - 0
+     - 0 (router); 0 in the judged deck rules
+     - 59,063 placed (55,003 without taps)
+     - 54.46%

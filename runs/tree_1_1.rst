@@ -143,7 +143,7 @@ No scan link across branches fails hold in any of them. The lock-up latches hold
 
 Trial C rested on placement parasitics, which put the moved SRAM clocks 17 to 32 ps ahead of the register mean. Global route put the table SRAMs of lanes 0 to 3 28 ps (SS) and 46 ps (FF) after it, so global route added 248 hold buffers on SRAM pins, and legalizing them took the window read path from +5.6 to -27.6 ps. The moves were dropped. A version that chose each SRAM's tap by measured arrival within 40 um stopped with an error in its own report and was not pursued.
 
-In trial D the first global-route round reached +13.9 ps in its setup repair, and the hold buffers and legalization after it left -2.7 ps. The second round ended at +11.3 ps. Trial D is the flow of release 1.1, and its tree and global-route figures are the same as the release run's up to global route (same inputs and thread count).
+In trial D the first global-route round reached +13.9 ps in its setup repair, and the hold buffers and legalization after it left -2.7 ps. The second round ended at +11.3 ps. Trial D is the flow of release 1.1 up to global route, and the first pass of run ``release_1_1`` repeated its figures line for line (same inputs and thread count). The release flow then moved two registers off upper tree nets in the tree stage (run record ``release_1_1``, First sign-off), which gave 1,358 + 109 + 19 hold buffers.
 
 What went unchecked
 -------------------

@@ -6,8 +6,13 @@ import json
 import sys
 from pathlib import Path
 
-# Instance names that the flow gives its own cells
-GROUPS = [("hold buffers", "hold"), ("lock-up latches", "scan_lockup_"), ("clock tree", "clkbuf_")]
+# Hold buffers and lock-up latches by cell, clock tree buffers by the names
+# that the tree stage gives them
+GROUPS = [
+    ("hold buffers", lambda row: row["cell"].startswith("HB")),
+    ("lock-up latches", lambda row: row["cell"].startswith("DLL")),
+    ("clock tree buffers", lambda row: row["instance"].startswith(("clkbuf_", "delaybuf_", "clk_port_buffer", "axi_clk_delay"))),
+]
 
 
 def main():
@@ -32,8 +37,8 @@ def main():
             count += 1
             for kind in kinds:
                 cells[kind] += float(row[kind])
-            for label, prefix in GROUPS:
-                if row["instance"].startswith(prefix):
+            for label, member in GROUPS:
+                if member(row):
                     groups[label] += float(row["total_w"])
     if count == 0:
         raise ValueError("no standard cell in power/instances.tsv")

@@ -2,44 +2,61 @@
 
 Goldsinny-NNC is the neural cluster classifier of a Level-1 calorimeter trigger ASIC, one instance per calorimeter region. On every bunch crossing it takes 200 tower codes on eight lanes, calibrates them through per-lane tables, finds the highest local maximum among the central 3 x 3 positions and scores the 8 x 8 x 2 window around it with an 8-neuron hidden layer and an output neuron. A 48-bit decision leaves the east edge exactly 32 cycles after the last tower word. The block is hardened flat on ASAP7 at 1.082 GHz with about 52,000 standard cells and ten SRAM macros. Configuration is over AXI4-Lite on a synchronous half-rate clock.
 
-![Floorplan of release 1.0, run release_1_0](runs/layout.png)
+![Floorplan of release 1.1, run release_1_1](runs/layout.png)
 
-The picture is the final database of run `release_1_0`: the eight table SRAMs (T0 to T7) in two rows in the western third, the two weight SRAMs north and south in the centre with their pins facing the MAC array in the east, the standard cells in grey, the seven M7 stripes kept free for the chip's trigger buses in blue, and the pin groups by edge. The routed view, wires by layer, is `runs/layout_routed.png`.
+The picture is the final database of run `release_1_1`: the eight table SRAMs (T0 to T7) in two rows in the western third, the two weight SRAMs north and south in the centre with their pins facing the MAC array in the east, the standard cells in grey, the seven M7 stripes kept free for the chip's trigger buses in blue, and the pin groups by edge. The routed view, wires by layer, is `runs/layout_routed.png`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is signed off. `make signoff RECORD=1`, from a fresh clone and an empty build folder, gives **SIGNOFF PASS** in both modes (`func` and `shift`) in run `release_1_0`: 29 checks pass, faults and goals (the frozen outline among them) included, and frozen, antenna, rebuilt, levels and record are not applicable. The flow stages ran at commit 13c8aa6 and the sign-off at b15fe7f, which changes no input of a flow stage. The project's own checks pass, and each of them is seen to fail on a planted fault. The release run, `signoff run signoff/goldsinny_nnc.toml --release` on a clean checkout of the release commit aa09f1e (tag `v1.0`) with that build, gives **SIGNOFF PASS**: 30 passed, the run's record included; not applicable: frozen, antenna, rebuilt, levels. Every figure in the table comes from run `release_1_0`; its record is `runs/release_1_0.rst` and its figures are in `runs/signoff.csv`.
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.1 | the commit that records it | `release_1_1` | SIGNOFF PASS in both modes, 28 checks (lock not applicable in the build clone); release run after this commit |
+| 1.0 | aa09f1e | `release_1_0` | SIGNOFF PASS in both modes, 29 checks; release run SIGNOFF PASS, 30 passed |
 
-`signoff/pending` is empty. RTL freeze is at commit 1ee91e8, with the outline (die 199.692 x 133.920 um, 26,742.75 um2, core 197.532 x 131.760 um). From freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+Release 1.1 is signed off. It keeps the function, the frozen RTL (commit 1ee91e8), the outline, macros, pins, supply grid, modes and limits of release 1.0, and recovers the hold buffers and clock insertion that release 1.0 spent. The scan chains are ordered by clock branch, with a lock-up latch at each of the 112 crossings between branches, and the tree stage takes out the tree builder's delay buffers and balances every branch to one target. The run started from a fresh clone of commit 881e6e2 and an empty build folder with `make signoff RECORD=1`. Its first sign-off missed the clock slew limit on one flop and a fault's build stopped at a lock-up latch, so the clone moved to commit d8941ff and `make` rebuilt from the tree stage on (the placed database, whose inputs had not changed, stayed). The release run, `signoff run signoff/goldsinny_nnc.toml --release` on a clean checkout of the release commit the commit that records it with that build, follows this commit. The record is `runs/release_1_1.rst`, its figures are in `runs/signoff.csv`, and the trials that led to the flow are in `runs/tree_1_1.rst`.
+
+Release 1.0's record is `runs/release_1_0.rst`. The repository holds no tag for either release, so each is named by its commit.
+
+`signoff/pending` is empty: every target of release 1.1 is met. RTL freeze is at commit 1ee91e8, with the outline (die 199.692 x 133.920 um, 26,742.75 um2, core 197.532 x 131.760 um). From freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+Targets of release 1.1, against release 1.0:
+
+| target | release 1.0 | release 1.1 |
+|---|---|---|
+| hold buffers on scan links, tree stage (at most 433) | 4,332 | 94 (127 with global route) |
+| hold buffers, tree stage and global route (at most 1,500) | 5,350 | 1,486 |
+| standard cells in the final database (at most 55,400) | 58,863 | 55,003 |
+| power at TT on the workload, total / standard cells (estimate; may not rise) | 68.70 / 12.89 mW | 68.13 / 12.302 mW |
+| setup at SS, hold at SS and FF (not below release 1.0) | +8.6, +11.1, +6.0 ps | +9.8, +27.7, +6.4 ps |
 
 Open, and not checked:
 
 - The DRC deck ran on 56 of the die's 280 windows only. Antenna is not judged, as the ASAP7 technology LEF has no antenna rules.
-- Setup at SS has +8.6 ps of margin, and hold at FF +6.0 ps, which the block leaves for flat timing at the top.
-- Hold repair puts 4,284 of its 5,276 buffers on scan links between clock branches. The chain order and the trees stay as they are for this release.
-- One tie cell and two buffers on unread address bits drive nothing.
-- The detailed route does not repeat between machines at the same thread count, so a rerun's figures can differ by a few picoseconds.
+- SRAM data, address and enable pins take 820 of the 1,486 hold buffers, against the fakeram model's 50 ps hold time. The table SRAMs of lanes 0 to 3 and the weight SRAM of half 0 are clocked 39 to 56 ps after the register mean, because their buffers hang on long branches of the register tree.
+- The static IR drop on VSS is 2.35%, up from 1.78%, with its worst point at the BUFx12 that clocks a weight SRAM, which leaves the chip's grid 0.64% on that rail (estimate).
+- Setup at SS has +9.8 ps of margin, and hold at FF +6.4 ps, which the block leaves for flat timing at the top.
+- The detailed route does not repeat between machines at the same thread count, so a rerun's figures can differ by a few picoseconds. Its last iterations run on one thread.
 - Figures that touch the SRAMs (timing through them, power and IR drop) rest on their typical-only views and are estimates.
 
-| target | value | measured in `release_1_0` |
-|---|---|---|
-| core clock, setup at SS with OCV | 924 ps | WNS +8.6 ps in `func` at SS, +189.5 ps at FF; `shift` (10 ns shift clock) +4,666 ps at SS; TNS 0 in both modes (sign-off) |
-| hold | 0 ps slack at SS and FF | WNS +11.1 ps at SS, +10.7 ps at TT, +6.0 ps at FF, both modes; TNS 0 (sign-off) |
-| latency | at most 35 cycles, identical | 32 cycles on every crossing of the workload: RTL, synthesized and final netlist, each netlist from three random starts and from all ones (sign-off bench and gatesim) |
-| throughput | 27 cycles per decision | 27 (sign-off bench) |
-| cells | about 52,000 | 51,529 synthesized (frozen RTL, H = 8); 58,863 standard cells after the tree and repairs, with 4,060 taps and 10 SRAMs |
-| outline | 1.5:1, 52% starting utilization | die 199.692 x 133.920 um (26,743 um2, goal at most 26,743), core 197.532 x 131.760 um; 52.57% after placement repair, 55.93% before fill |
-| SLVT share | at most 25% of cells | 0.01% of 58,863 standard cells (own check, final database) |
-| layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | 7 stripes on 33.43% of M7 tracks; no signal or power shape on them in the routed database, and the hand-off LEF open there (own check) |
-| routing and DRC | no violation; ASAP7: no class beyond a stock block's | router 0 violations; DRC deck: 0 in the judged rules on 56 of 280 windows, 13,920 markers in 17 rules that stock blocks break too; LVS clean (sign-off) |
-| antenna | none | not judged: the ASAP7 technology LEF has no antenna rules |
-| static IR drop | at most 3% per rail | 1.69% VDD, 1.78% VSS, worst at the table SRAMs (estimate) |
-| slew | Liberty's limits | no pin over its limit (sign-off electrical) |
-| power | reported on the workload | 68.7 mW on the workload at TT, of which 55.8 mW in the SRAMs and 1.37 mW leakage (estimate) |
-| clock trees | axi_clk balanced to clk within 46.2 ps | port skew 39.7 ps (sign-off, limit 46.2); own clock report axi_clk - clk +32.5 ps at SS, +25.2 ps at FF |
-| coverage | 90% of lines and branches | passed in sign-off (3 of 3 items) |
-| mutants | 85% of 30, 70% of 20 in control | passed in sign-off (2 of 2 items) |
-| own checks | fail on a bad input | 9 planted faults, each caught by its check (sign-off faults) |
+| target | value | measured in `release_1_1` | `release_1_0` |
+|---|---|---|---|
+| core clock, setup at SS with OCV | 924 ps | WNS +9.8 ps in `func` at SS, +189.8 ps at FF; `shift` (10 ns shift clock) +4,667 ps at SS; TNS 0 in both modes (sign-off) | +8.6 ps at SS, +189.5 ps at FF; `shift` +4,666 ps |
+| hold | 0 ps slack at SS and FF | WNS +27.7 ps at SS, +16.5 ps at TT, +6.4 ps at FF, both modes; TNS 0 (sign-off) | +11.1, +10.7, +6.0 ps |
+| latency | at most 35 cycles, identical | 32 cycles on every crossing of the workload: RTL, synthesized and final netlist, each netlist from three random starts and from all ones (sign-off bench and gatesim) | the same |
+| throughput | 27 cycles per decision | 27 (sign-off bench) | 27 |
+| cells | about 52,000 | 51,529 synthesized (frozen RTL, H = 8); 55,003 standard cells after the tree and repairs, 112 lock-up latches among them, with 4,060 taps and 10 SRAMs | 51,529; 58,863 |
+| outline | 1.5:1, 52% starting utilization | die 199.692 x 133.920 um (26,743 um2, goal at most 26,743), core 197.532 x 131.760 um; 52.69% after placement repair, 54.46% before fill | the same outline; 52.57%, 55.93% |
+| SLVT share | at most 25% of cells | 0.08% of 55,003 standard cells (own check, final database) | 0.01% |
+| layers | signals M1 to M7, a third of M7 reserved, power M8 and M9 | 7 stripes on 33.43% of M7 tracks; no signal or power shape on them in the routed database, and the hand-off LEF open there (own check) | the same |
+| routing and DRC | no violation; ASAP7: no class beyond a stock block's | router 0 violations; DRC deck: 0 in the judged rules on 56 of 280 windows, 14,136 markers in 17 rules that stock blocks break too; LVS clean (sign-off) | 0; 13,920 markers |
+| antenna | none | not judged: the ASAP7 technology LEF has no antenna rules | not judged |
+| static IR drop | at most 3% per rail | 1.73% VDD, 2.35% VSS, worst at the BUFx12 that clocks the weight SRAM of half 1 (estimate) | 1.69%, 1.78% |
+| slew | Liberty's limits, clock pins 60 ps at TT | no pin over its limit (sign-off electrical and clocks) | the same |
+| power | reported on the workload | 68.13 mW on the workload at TT, of which 55.82 mW in the SRAMs and 1.37 mW leakage (estimate) | 68.70 mW |
+| clock trees | axi_clk balanced to clk within 46.2 ps | port skew 20.7 ps (sign-off, limit 46.2); own clock report axi_clk - clk +8.4 ps at SS, -1.7 ps at FF | 39.7 ps; +32.5, +25.2 ps |
+| coverage | 90% of lines and branches | passed in sign-off (3 of 3 items) | passed |
+| mutants | 85% of 30, 70% of 20 in control | passed in sign-off (2 of 2 items) | passed |
+| own checks | fail on a bad input | 10 planted faults, each caught by its check (sign-off faults) | 9 faults |
 
 The size target of about 52,000 cells is measured by the synthesized count. The cell bound of the sign-off limits, 104,000, is a ceiling at twice that estimate, there to stop a runaway netlist.
 
@@ -62,7 +79,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks that the committed bench cases equal the model's output, runs `signoff run signoff/goldsinny_nnc.toml --only lock,design,bench,coverage,mutants`, runs the flow through detailed placement, runs `signoff run --early` on the placed database and holds the placed design to the floorplan and scan targets. It prints `N passed, M failed` at the end.
+It checks that the committed bench cases equal the model's output, runs `signoff run signoff/goldsinny_nnc.toml --only lock,design,bench,coverage,mutants`, runs the flow through detailed placement, runs `signoff run --early` on the placed database and holds the placed design to the floorplan and scan targets, each scan chain to one run per clock branch with a lock-up latch at every planned crossing among them. It prints `N passed, M failed` at the end.
 
 Other targets:
 
@@ -77,6 +94,7 @@ Other targets:
 | `make mutants` | coverage and mutants through `signoff` |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make own-checks` | the project's own checks of the targets that `signoff` does not measure: scan shift through every chain, four-state reset, SLVT share, M7 reservation, clock tree balance (`OWN_ODB=` names the database); each has a planted fault in `tests/faults/` that `signoff` runs |
+| `make power-split` | the power of the last sign-off run, with the standard cells' share split into internal, switching and leakage power |
 | `make picture` | the floorplan picture in `runs/`; `PICTURE_VIEW=routed` draws the wires by layer |
 
 `build/` holds every result. It is not committed and may be a link to a cache folder.
@@ -90,7 +108,7 @@ Other targets:
 | `model/` | bit-exact Python model and the case generator |
 | `tests/cases/` | generated bench cases |
 | `flow/` | constraints by mode, synthesis configuration and the OpenROAD stages |
-| `scripts/` | CI steps, floorplan check, layout picture |
+| `scripts/` | CI steps, floorplan and scan check, own sign-off checks, power split, layout picture |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run table and run records |
