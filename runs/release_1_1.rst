@@ -3,7 +3,7 @@ Release 1.1 (release_1_1)
 
 Release 1.1 recovers the hold buffers of release 1.0 and the clock insertion behind them. The frozen RTL (commit 1ee91e8), the outline, macros, pins, supply grid, modes and limits are those of release 1.0.
 
-The run began from a fresh clone of commit 881e6e2 and an empty build folder with ``make signoff RECORD=1``. That first pass went through routing, the ECO, the hand-off views and ``signoff run`` (with the ECO of commit 0668f37, see ECO below), and its sign-off failed two checks: the clock slew limit on one flop and the build of one fault. The clone then moved to commit d8941ff, and the same ``make signoff RECORD=1`` rebuilt every stage whose inputs had changed, from the tree stage on. Synthesis, the floorplan, placement and the scan stitch ran once, at 881e6e2. ``signoff run --release`` then ran on a clean checkout of the release commit that records this run with that build.
+The run began from a fresh clone of commit 881e6e2 and an empty build folder with ``make signoff RECORD=1``. That first pass routed the design, and its ECO left setup at +6.9 ps at SS. Its sign-off run was stopped, the clone moved to commit 0668f37, which aims the ECO at 10 ps (see ECO below), and ``make`` ran the ECO, the hand-off views and ``signoff run`` again. That sign-off failed two checks: the clock slew limit on one flop and the build of one fault. The clone then moved to commit d8941ff, and the same ``make signoff RECORD=1`` rebuilt every stage whose inputs had changed, from the tree stage on. Synthesis, the floorplan, placement and the scan stitch ran once, at 881e6e2. ``signoff run --release`` then ran on a clean checkout of the release commit b29c18f with that build.
 
 What changed since release_1_0
 ------------------------------
@@ -92,7 +92,7 @@ Global route repaired in two rounds, 109 and 19 buffers:
 
 No scan link across branches is below the margin: each crossing has its lock-up latch, which holds the bit for half a period. Within a branch, 94 links are below the margin, with a mean timed skew of 40 ps. These are links between flops that the tree puts under different leaves of a large gated branch, such as the 480 flops of a MAC pair gate over 130 x 80 um.
 
-The SRAM pins are now the largest class: 795 buffers at the tree stage for 329 failing pins, with a mean timed skew of 66 ps. The fakeram model asks 50 ps of hold at every input pin, and at global-route parasitics the table SRAMs of lanes 0 to 3 are clocked 45 ps (SS) and 39 ps (FF) after the register mean and the weight SRAM of half 0 56 ps and 48 ps after it, because their buffers hang on the long western and central branches of the register tree. Trial C of run ``tree_1_1`` clocked them earlier by placement parasitics and lost that at global route, so the SRAM clocks stay as they are for this release.
+The SRAM pins are now the largest class: 795 buffers at the tree stage for 329 failing pins, with a mean timed skew of 66 ps. The fakeram model asks 50 ps of hold at every input pin, and at global-route parasitics (global-route database of the first pass) the table SRAMs of lanes 0 to 3 are clocked 45 ps (SS) and 39 ps (FF) after the register mean and the weight SRAM of half 0 56 ps and 48 ps after it, because their buffers hang on the long western and central branches of the register tree. Trial C of run ``tree_1_1`` clocked them earlier by placement parasitics and lost that at global route, so the SRAM clocks stay as they are for this release.
 
 Clock trees
 -----------
@@ -131,7 +131,7 @@ Detailed route
     6 (stubborn tiles)                   0     08:52
     [INFO DRT-0199]   Number of violations = 0.
 
-Global route gave 555 mm of wire against 533 mm in release 1.0, with M2 at 45.8% and M3 at 45.9% of their reduced capacity (43.6% and 44.7%). The chains by branch account for about 26 mm of it (38.9 mm of scan links at global placement, against 13.2 mm by position).
+Global route gave 555 mm of wire against 533 mm in release 1.0, with M2 at 45.7% and M3 at 45.8% of their reduced capacity (43.6% and 44.7%). The scan links alone grew by 25.7 mm as Manhattan distance at global placement (38.9 mm by branch against 13.2 mm by position).
 
 ECO
 ---
@@ -228,7 +228,7 @@ On the workload at TT (``make power-split``; estimates, as the SRAM power is ass
       of which clock tree buffers 3.626 mW        3.193 mW
       of which lock-up latches    -               0.011 mW
 
-Neither the total nor the standard cells' share rose. The hold buffers drew little even in release 1.0, because a scan link toggles only when its flop does. Most of the saving is in the clock tree, which is shorter and has 207 fewer delay buffers.
+Neither the total nor the standard cells' share rose. The hold buffers drew little even in release 1.0, because a scan link toggles only when its flop does. Most of the saving is in the clock tree, which is shorter and has 102 delay buffers (89 ahead of gates, 3 ahead of the register tree, 10 in the ``axi_clk`` chain) against 258 (36 from the builder, 207 and 15).
 
 Own checks
 ----------
@@ -250,13 +250,13 @@ Own checks
 Faults
 ------
 
-The ``faults`` check ran all ten. The new fault, ``scan_branches_interleaved``, moves the first flop after a lock-up latch of chain 2 into the middle of the branch ahead of it, and the floorplan check prints:
+The ``faults`` check ran all ten. The new fault, ``scan_branches_interleaved``, moves the first flop after a lock-up latch of chain 2 into the middle of the branch ahead of it, and the ``faults`` check reports:
 
 .. code-block:: none
 
     scan_branches_interleaved the command exited with 2 and printed 'in 2 runs'
 
-On the placement of the trials the same fault made the check print, among its problems, that chain 2 passes between the two branches without a lock-up latch, holds each of them in two runs, and crosses 21 times against the plan's 19. The other nine faults were caught as in release 1.0, ``scan_link_skips_flop`` now through the latches.
+In a trial of the stitch stage on the placement of release 1.0, the same fault made the floorplan check print, among its problems, that chain 2 passes between the two branches without a lock-up latch, holds each of them in two runs, and crosses 21 times against the plan's 19. The other nine faults were caught as in release 1.0, ``scan_link_skips_flop`` now through the latches.
 
 Hand-off views read as the top
 ------------------------------
@@ -282,11 +282,16 @@ Hand-off views read as the top
 Release run
 -----------
 
-``signoff run signoff/goldsinny_nnc.toml --release -j 8`` on a clean checkout of the release commit that records this run, with the build of this run linked, so that no stage ran again:
+``signoff run signoff/goldsinny_nnc.toml --release -j 8`` on a clean checkout of the release commit b29c18f, beside the locked files, with the build of this run linked, so that no stage ran again:
 
 .. code-block:: none
 
-    to follow on the commit that records this run
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 211 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS goldsinny_nnc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release bars turned up nothing, and ``signoff/pending`` is empty. The record check compares this run's figures with ``runs/signoff.csv`` of the release commit.
 
 Targets of release 1.1
 ----------------------

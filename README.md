@@ -10,10 +10,10 @@ The picture is the final database of run `release_1_1`: the eight table SRAMs (T
 
 | release | commit | run | verdict |
 |---|---|---|---|
-| 1.1 | the commit that records it | `release_1_1` | SIGNOFF PASS in both modes, 28 checks (lock not applicable in the build clone); release run after this commit |
+| 1.1 | b29c18f | `release_1_1` | SIGNOFF PASS in both modes, 28 checks (lock not applicable in the build clone); release run SIGNOFF PASS, 30 passed |
 | 1.0 | aa09f1e | `release_1_0` | SIGNOFF PASS in both modes, 29 checks; release run SIGNOFF PASS, 30 passed |
 
-Release 1.1 is signed off. It keeps the function, the frozen RTL (commit 1ee91e8), the outline, macros, pins, supply grid, modes and limits of release 1.0, and recovers the hold buffers and clock insertion that release 1.0 spent. The scan chains are ordered by clock branch, with a lock-up latch at each of the 112 crossings between branches, and the tree stage takes out the tree builder's delay buffers and balances every branch to one target. The run started from a fresh clone of commit 881e6e2 and an empty build folder with `make signoff RECORD=1`. Its first sign-off missed the clock slew limit on one flop and a fault's build stopped at a lock-up latch, so the clone moved to commit d8941ff and `make` rebuilt from the tree stage on (the placed database, whose inputs had not changed, stayed). The release run, `signoff run signoff/goldsinny_nnc.toml --release` on a clean checkout of the release commit the commit that records it with that build, follows this commit. The record is `runs/release_1_1.rst`, its figures are in `runs/signoff.csv`, and the trials that led to the flow are in `runs/tree_1_1.rst`.
+Release 1.1 is signed off. It keeps the function, the frozen RTL (commit 1ee91e8), the outline, macros, pins, supply grid, modes and limits of release 1.0, and recovers the hold buffers and clock insertion that release 1.0 spent. The scan chains are ordered by clock branch, with a lock-up latch at each of the 112 crossings between branches, and the tree stage takes out the tree builder's delay buffers and balances every branch to one target. The run started from a fresh clone of commit 881e6e2 and an empty build folder with `make signoff RECORD=1`. Its first sign-off missed the clock slew limit on one flop and a fault's build stopped at a lock-up latch, so the clone moved to commit d8941ff and `make` rebuilt from the tree stage on (the placed database, whose inputs had not changed, stayed). The release run, `signoff run signoff/goldsinny_nnc.toml --release` on a clean checkout of the release commit b29c18f with that build, gives **SIGNOFF PASS**: 30 passed, the lock and the run's record included; not applicable: frozen, antenna, rebuilt, levels. The record is `runs/release_1_1.rst`, its figures are in `runs/signoff.csv`, and the trials that led to the flow are in `runs/tree_1_1.rst`.
 
 Release 1.0's record is `runs/release_1_0.rst`. The repository holds no tag for either release, so each is named by its commit.
 
