@@ -107,3 +107,78 @@ The plan was reviewed before design work by reviewers who had not written it and
      - The tree builder padded every gate tree and the register tree up to the latest of them, and the flow padded the gated branches again, for 427 ps of ``clk`` insertion at SS in a 200 x 134 um block. The 5% OCV acts on almost all of it in every hold check between branches and between the clocks.
      - The builder's delay buffers come out, and every branch meets the mean of the gated registers (specification, Clock tree).
      - run record ``release_1_1`` (insertion, branch spread and hold table before and after)
+
+Region mask ECO
+---------------
+
+The change of release 1.2 (the region mask, CONTROL bit 3, added by ECO to the routed database of release 1.1) was given before its patch was written to a reviewer who had no part in it, with the requirements, the changed interface rows and the ECO plan (specification, Region mask and Region mask ECO). The reviewer worked cases by hand through the plan, the frozen RTL, the model, the flow's ECO stage, the scan scripts and the sign-off tool's notes on frozen checks. Nothing was simulated in the review. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - Rerouting changed nets on this design has failed before: in run ``route_3`` a detailed route of 194 nets stopped with DRT-1231, and destroying those nets' wires too gave 811,240 markers. The known recovery reroutes every net, against a limit of 560.
+     - Few and short new nets: the new gates reuse existing nets next to them, and only nets whose pins changed lose their wires. The stage counts the rerouted nets and the router's markers, and sign-off's ``nets_rerouted`` is a goal of the ECO's configuration.
+     - ECO stage log and run record ``release_1_2``; ``frozen`` figure ``nets_rerouted`` and goal
+   * - M2
+     - medium
+     - The four new flops are new sinks of the clock tree, so the ``frozen`` check fails its ``clock_tree`` item with the plan's ``keep`` list.
+     - The four flops are named under ``[frozen] except`` with their reason. No other tree item may change.
+     - ``frozen`` check of ``goldsinny_nnc_mask``
+   * - M3
+     - medium
+     - The ECO's goal is +5 ps of hold, while the integration notes leave the top 6 ps and release 1.1 signed off at +6.4 ps at FF.
+     - The goal stays at the +5 ps that the change request sets. The ECO's hold buffers aim at 15 ps on the new paths, and the flow's repair stage, which runs on the ECO's database too, aims at 6 ps everywhere. The integration notes give the measured figure.
+     - slack goals of ``goldsinny_nnc_mask``; run record ``release_1_2``
+   * - M4
+     - medium
+     - The new gates load existing nets. ``region_buffer`` also drives the window read, the block's worst setup path (+9.8 ps at SS), and the reset and write data nets reach the register file and the table SRAMs.
+     - Every path, not only the new ones, is timed after the change, at SS and FF in both modes, by the flow's repair stage and by sign-off.
+     - ``slack`` check of ``goldsinny_nnc_mask``; run record ``release_1_2`` (setup and hold before and after)
+   * - M5
+     - medium
+     - The ECO writes no chain files, so the scan shift check stops on the ECO's database, and a chain that gains a flop changes length and output polarity.
+     - The ECO stage writes ``scan/chain_N.txt`` and ``scan/plan.tsv`` beside its database, each new flop after its neighbour. The integration notes give the new lengths.
+     - ``make scan-shift`` and the floorplan check on the ECO's database
+   * - M6
+     - low
+     - A new flop inserted just ahead of a lock-up latch on another leaf net than the latch's can break hold into the latch in shift.
+     - A new flop takes the leaf clock net of the flop that it follows, so a latch after it stays on the launching leaf.
+     - floorplan check of the chains on the ECO's database; ``hold`` in ``shift``
+   * - M7
+     - low
+     - The plan counted ``result[46]`` among the new flops and left the region buffer select and the reset term out of the gate list. A window flop wired from one context only lets a masked frame in the other buffer pass.
+     - The register table marks ``result[46]`` and ``ack_rdata[3]`` as existing, and the gate list names the select (AOI22) and the reset term.
+     - ``equiv`` against the resynthesized patched RTL; bench run ``mask`` (masked frames in both buffers)
+   * - M8
+     - medium
+     - The note defined acceptance at two edges, so a cut sampled at *A+1* against a mask write performed at *A+2* had two readings.
+     - The mask section, the cut row and the specification now speak of the edge at which the ``tower_frame`` is sampled.
+     - bench run ``mask`` (writes landing at *A+1* and *A+2* of frame starts, a cut while masked)
+   * - M9
+     - medium
+     - The row for clearing run while masked said that later ``tower_frame`` cycles are ignored, while a ``tower_frame`` inside a frame cuts it whatever the run bit.
+     - The row is reworded: frames in flight go on unless cut, a ``tower_frame`` outside a frame is ignored, and the mask stays until written or a core reset.
+     - bench run ``mask`` (run cleared while masked)
+   * - M10
+     - medium
+     - The Resets section said that ``dec_result`` is 0 in a reset cycle, but a decision due in the first reset cycle (*r* + 2) is still shown, because ``dec_result`` is registered. This is true of release 1.1 too.
+     - The Resets section now says so, and the mask row refers to it.
+     - not covered: the model refuses a decision due in the first reset cycle, so no case holds one
+   * - M11
+     - low
+     - The specification's Frame context still named an output context at cycle 28 that the RTL does not have.
+     - The paragraph now names the window context, loaded at edge 9 and held to the next window's edge 9.
+     - the patch (no output context flop) and ``equiv``
+   * - M12
+     - low
+     - The ECO's configuration did not say which ``design.json`` it reads. With the frozen one, ``rtl``, ``bench`` and ``gatesim`` check release 1.1.
+     - ``goldsinny_nnc_mask`` reads ``build/eco/src/design.json``, which the patch writes with the patched RTL and bench and the runs ``mask`` and ``mask_resets``.
+     - ``design``, ``bench``, ``gatesim`` and ``rtl`` of ``goldsinny_nnc_mask``

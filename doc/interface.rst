@@ -101,7 +101,7 @@ Frame rules:
 - A ``tower_frame`` in frame cycles 1 to 24 of an accepted frame cuts that frame, whatever the run bit. The cut frame gives no decision and sets STATUS bit 1. The ``tower_frame`` then starts a new accepted frame if the run bit is 1.
 - An accepted frame that reaches frame cycle 24 is complete and gives exactly one decision. Clearing the run bit during a frame does not stop it.
 - Complete frames may follow each other every 25 cycles or more. The nominal spacing is 27.
-- The run bit, the weight set and both thresholds are sampled when a frame is accepted. A CONTROL or threshold write that the core performs at edge *A+2* (see below) applies to a ``tower_frame`` sampled at edge *A+2* or later, and not to one sampled at edge *A+1* or earlier.
+- The run bit, the weight set, the mask and both thresholds are sampled when a frame is accepted. A CONTROL or threshold write that the core performs at edge *A+2* (see below) applies to a ``tower_frame`` sampled at edge *A+2* or later, and not to one sampled at edge *A+1* or earlier.
 
 Decision
 --------
@@ -117,7 +117,7 @@ Decision
    * - 47
      - valid
    * - 46
-     - pass: score greater than the score threshold (signed) and a maximum found
+     - pass: score greater than the score threshold (signed), a maximum found and the frame taken with mask 0
    * - 45:26
      - score, 20-bit two's complement; 0 when no maximum was found
    * - 25:16
@@ -136,7 +136,7 @@ Resets
 
 Both resets are synchronous and active low.
 
-``rst_n`` is registered twice inside the core. A core cycle is a reset cycle when ``rst_n`` was low two cycles earlier. In a reset cycle the core clears its pipeline, its crossing counter and its register file (run bit 0). ``dec_result`` is 0. A tower word is taken only in a cycle that is neither a reset cycle nor the one before a reset cycle, so after ``rst_n`` rises in cycle *r* the first word that can be taken is on the ports in cycle *r* + 2. SRAM contents are kept.
+``rst_n`` is registered twice inside the core. A core cycle is a reset cycle when ``rst_n`` was low two cycles earlier. In a reset cycle the core clears its pipeline, its crossing counter and its register file (run bit 0). ``dec_result`` is registered, so it is 0 from the cycle after the first reset cycle. A decision due in the first reset cycle itself (cycle *r* + 2 when ``rst_n`` falls in cycle *r*) is still shown. A tower word is taken only in a cycle that is neither a reset cycle nor the one before a reset cycle, so after ``rst_n`` rises in cycle *r* the first word that can be taken is on the ports in cycle *r* + 2. SRAM contents are kept.
 
 While the core is in reset, the AXI side closes: it answers every transfer that it has accepted and not yet answered with SLVERR, and keeps AWREADY, WREADY and ARREADY low. It watches the ``rst_n`` port directly, so the ports close no later than the edge at which the core enters reset. They reopen at the first ``axi_clk`` edge that sees ``rst_n`` high, both core reset registers out of reset, and no core access pending. A table or weight write that was answered with SLVERR because of a core reset may or may not have been written to its SRAM.
 
@@ -187,7 +187,7 @@ Addresses are byte addresses. Bits 1:0 of an address are ignored. Registers hono
      - contents
      - access
    * - 0x0000 CONTROL
-     - bit 0 run, bits 2:1 weight set
+     - bit 0 run, bits 2:1 weight set, bit 3 mask (release 1.2)
      - read and write
    * - 0x0004 STATUS
      - bit 0 busy, bit 1 frame cut seen, bit 2 rejected access seen
@@ -214,6 +214,13 @@ Busy is 1 from the edge at which a frame is accepted until its decision has been
 
 A weight word is 256 bits. A write of slice q below 7 goes into slice q of a staging register, whatever s and w are. A write of slice 7 writes slice 7 with staging slices 0 to 6 into word w of SRAM s. The staging register is not reset, so a word is written as slices 0 to 7 in order. A read of slice q returns bits 32q+31:32q of word w of SRAM s. In word 16 x set + k, weight W[i][8k + j] of row i and column j sits in SRAM j/4 at bits 32i + 8(j mod 4) + 7 down to 32i + 8(j mod 4), so slice i of a word holds row i.
 
+Region mask
+-----------
+
+From release 1.2, CONTROL bit 3 takes the block's region out of the trigger without stopping its data flow. The bit can be written at any time, with run 0 or 1 and busy or idle, in the same write as the run bit and the weight set. A core reset clears it, and an ``axi_rst_n`` reset alone keeps it, as it keeps the rest of the register file.
+
+The mask is sampled with the weight set when a frame is accepted, that is with the values in force at the edge at which the frame's ``tower_frame`` is sampled, and stays with that frame until its decision is shown. A CONTROL write performed at edge *A+2* of its access therefore applies to a ``tower_frame`` sampled at edge *A+2* or later, and a later write changes only frames whose ``tower_frame`` comes after it. The decision of a frame taken with mask 1 has pass 0. Its valid bit, crossing number, position, cluster ET and score are those that the frame gives with mask 0, and it is shown 32 cycles after the frame's last word, as every decision is. Releases 1.0 and 1.1 have no mask: bit 3 reads 0 there and a write to it has no effect.
+
 Outcomes where requests meet
 ----------------------------
 
@@ -236,16 +243,24 @@ Outcomes where requests meet
    * - STATUS write 1 on a flag in the same ``clk`` edge as its setting event
      - the flag stays 1; a cut whose ``tower_frame`` is sampled at edge *E* sets bit 1 at edge *E+1*, and a write performed at *A+2* clears at *A+2*
    * - CONTROL write and ``tower_frame`` near one edge
-     - the new run bit and weight set apply to a ``tower_frame`` sampled at edge *A+2* or later
+     - the new run bit, weight set and mask apply to a ``tower_frame`` sampled at edge *A+2* or later; a frame whose ``tower_frame`` is sampled at edge *A+1* keeps the old values
+   * - CONTROL write of the mask while frames are in flight
+     - each frame in flight keeps the mask that it was accepted with, whatever is written before its decision
+   * - CONTROL write that clears run while the mask is 1
+     - frames in flight go on with the mask that they were accepted with, and a ``tower_frame`` inside one of them still cuts it; a ``tower_frame`` outside a frame is ignored; the mask stays 1 until it is written or the core is reset
    * - ``tower_frame`` inside an accepted frame
-     - frame cut, STATUS bit 1 set, new frame accepted only if run is 1, crossing number counted
+     - frame cut, STATUS bit 1 set, new frame accepted only if run is 1, crossing number counted; the cut frame gives no decision whatever its mask, and the new frame takes the mask in force at the edge at which the cutting ``tower_frame`` is sampled
    * - ``tower_frame`` with run 0 outside a frame
      - ignored, crossing number counted
    * - ``rst_n`` low during an AXI transfer
      - SLVERR for every accepted, unanswered transfer; READY low until the core has left reset
+   * - ``rst_n`` low with frames in flight and the mask 1
+     - the mask register is 0 from the first reset cycle on, so frames accepted after the reset are unmasked until the mask is written; decisions around the reset follow the Resets section
    * - ``axi_rst_n`` low during an access
-     - transfer dropped, no response; a core access already started completes, including an SRAM write
+     - transfer dropped, no response; a core access already started completes, including an SRAM write and a CONTROL write of the mask
+   * - ``axi_rst_n`` low with frames in flight
+     - the core goes on; every frame keeps its mask and the mask register keeps its value
    * - first access after ``rst_n`` ends
-     - accepted once READY reopens; registers read their reset values
+     - accepted once READY reopens; registers read their reset values, CONTROL reads 0 (mask 0)
    * - first access after ``axi_rst_n`` ends
-     - accepted once READY reopens; the configuration is unchanged
+     - accepted once READY reopens; the configuration is unchanged, the mask included

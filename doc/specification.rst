@@ -91,7 +91,9 @@ The tower store holds two frames of 200 x 8 bits in flip-flops. Lane *l* always 
 Frame context
 ~~~~~~~~~~~~~
 
-Up to three crossings are in flight at 25-cycle spacing: one arriving, one in the window read and one in the output layer. No stage reads a live configuration register or counter. At frame acceptance the core captures a frame context for the frame's buffer: weight set, seed threshold, score threshold and crossing number. The clusterer and the window read use the buffer and the values named in that context. At the start of the window read the context passes to a window context, joined by position, cluster ET and the found flag. In cycle 28 it passes to an output context, which the output layer reads.
+Up to three crossings are in flight at 25-cycle spacing: one arriving, one in the window read and one in the output layer. No stage reads a live configuration register or counter. At frame acceptance the core captures a frame context for the frame's buffer: weight set, seed threshold, score threshold and crossing number. The clusterer and the window read use the buffer and the values named in that context. At the start of the window read (edge 9) the score threshold and crossing number pass to a window context, joined by position, cluster ET and the found flag, which the output layer reads. The window context holds until the next window's edge 9, which covers the output layer at the shortest spacing.
+
+Release 1.2 adds the region mask, CONTROL bit 3, to the frame context. It travels as the weight set does, so a frame in flight keeps the mask that it was accepted with (Region mask).
 
 The crossing number counts every ``tower_frame`` that the core has seen since reset, before the frame's own. Counting only accepted frames would let instances whose run bits were set at different times, or which saw a late frame start, label one crossing differently at the global merger.
 
@@ -170,6 +172,38 @@ Output layer
 ~~~~~~~~~~~~
 
 The score is the sum of H products of hidden value and INT8 output weight. Its magnitude is at most 8 x 255 x 128 = 261,120, so 20 bits suffice for H up to 8. Pass is score greater than the score threshold (signed) with a maximum found.
+
+Region mask
+~~~~~~~~~~~
+
+The region mask lets the chip take one noisy region out of the trigger at run time while the instance goes on with its crossing-synchronous flow. A masked frame is computed as any other and its decision keeps its valid bit, crossing number, position, cluster ET, score and latency. Only pass is forced to 0. The mask adds four flops and changes the next state of two existing ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - register
+     - clock
+     - function
+   * - ``u_config_regs.mask``
+     - ``clk``, ungated
+     - CONTROL bit 3, written with the run bit and cleared by the core reset
+   * - ``u_nnc_control.g_context[b].context_mask``
+     - context gate of buffer *b*
+     - loaded with the rest of the frame context at acceptance
+   * - ``u_nnc_control.out_mask``
+     - window gate
+     - loaded with the window context at edge 9 from the context of the region buffer
+   * - ``u_output_layer.result[46]`` (existing)
+     - result stage gate
+     - pass, forced to 0 when ``out_mask`` is 1
+   * - ``u_config_regs.ack_rdata[3]`` (existing)
+     - response gate
+     - read data bit 3, the mask on a CONTROL read
+
+The register file flop sits with the run bit on the ungated clock, so the core reset always reaches it. The context and window flops have no reset, as the rest of those contexts, because a frame loads them before any stage reads them. A CONTROL write performed at edge *P* is seen by a frame whose ``tower_frame`` is sampled at edge *P* or later, because acceptance in the cycle after that edge reads the register's new value. This is the existing rule for the run bit and the weight set (interface note, Outcomes where requests meet).
+
+The mask comes after release 1.1 and after RTL freeze, so it is built as a change to the routed database and not by a new run of the flow (Region mask ECO).
 
 RTL freeze
 ----------
@@ -286,6 +320,20 @@ We chose latches rather than an order in which the capture branch is clocked ear
 Ordering by branch lengthens the scan wire, because a branch can spread over half the block (a tower store group of 64 flops covers about 90 x 60 um). Summed over the links as Manhattan distance at global placement, the chains of release 1.1 take 38.9 mm, against 13.2 mm for the chains by position of release 1.0, and global route grew from 533 to 555 mm (runs ``release_1_0`` and ``release_1_1``).
 
 Cells are LVT by default. SLVT may be used for at most 25% of the cells. The product stage is the one most likely to need it, which is why its depth is held to pairs of products.
+
+Region mask ECO
+---------------
+
+Release 1.2 is release 1.1 with the region mask added by a functional ECO. The frozen RTL and the flow stay as they are, so ``make`` still builds the database of release 1.1, and the change is one scripted stage on that database (``eco/region_mask.tcl``). The RTL, model, testbench and case changes are the patch ``eco/region_mask.patch``, which ``make`` applies to a copy under ``build/eco/src``.
+
+- The patched RTL is synthesized with the settings of the release flow. That netlist is the reference of the equivalence proof.
+- The stage reads the final database of release 1.1 with the parasitics that sign-off extracted from it. It adds the four flops of the table above and the gates that feed them, by hand and not by copying whole cones. The mask register's next state reuses the run bit's write enable and reset in the run bit's form (AO21 and NOR3). The context flops take the mask through an inverter, the window flop selects between them with the region buffer (AOI22), an OR gate adds the CONTROL decode, no SRAM read and the mask into the read data of bit 3, and an AND gate takes the window mask's QN into the pass flop. The flops are SDFH scan flops, as every other flop, and keep the RTL's register names.
+- Each new flop takes its clock from the leaf net that clocks its register group (the run bit, the context and the window context), so the tree keeps its cells, places and sinks and no branch changes. Each new flop is linked into the scan chain that already holds its branch, next to its nearest flop of that branch, so the chain crosses no new branch and needs no new lock-up latch.
+- The new gates load existing nets, and one of them starts the block's worst setup path: the region buffer's QN and the inverter after it drive the window read select (+9.8 ps at SS in release 1.1). The window flop's select is therefore taken from the buffer on the other branch of that QN net, with an inverter of its own. Taken from the QN net and the inverter, it cost that path 4.1 ps at placement.
+- Flops are placed at their chain neighbour and gates at the mean of the cells that they connect to, then legalized with every other cell locked. Fillers are removed first and put back by the fill stage.
+- Each new endpoint whose hold slack at placement is below 15 ps gets a hold buffer, the smallest that reaches 15 ps and keeps 30 ps of setup. The new nets carry no parasitics at that point, which makes hold read low, and the 15 ps also cover the wire that each clock leaf net gains.
+- The nets whose pins changed lose their wires and are routed again by incremental global route, then detailed route. The release flow's repair, fill and final stages follow on the ECO's folder, so every path is timed again on extracted parasitics, and the hand-off views are written from the result.
+- The ECO's own sign-off configuration keeps ports, pins, pin order, outline, placement and the clock tree frozen against release 1.1 and names every added and removed cell. Its targets are no cell moved, at most 200 cells added, at most 560 nets rerouted (1% of 55,946) and setup and hold slack of at least 5 ps at every corner in both modes.
 
 Targets
 -------
