@@ -182,7 +182,8 @@ Sign-off
       hold/func/SS   0.027717 ns   u_tower_store/window_et[26]$_DFF_P_/QN to u_mac_array/g_half[0].operand_et[26]$_DFF_P_/D
       hold/func/TT   0.016454 ns   u_mac_array/g_half[1].operand_weight[117]$_DFF_P_/QN to ...operand_weight[118]$_DFF_P_/SI
       hold/func/FF   0.006402 ns   u_tower_store/window_et[36]$_DFF_P_/QN to u_mac_array/g_half[1].operand_et[4]$_DFF_P_/D
-      setup/shift/SS 4.7103 ns     scan_in[0] to u_mac_array/g_row[4].u_mac_row/g_pair[0].carry[16]$_DFF_P_/SI
+      output_setup/shift/SS  pass  4.6674 ns (at least 0), u_tower_store/g_buffer[0].g_group[0].group_et[7]$_DFF_P_/QN to scan_out[6]
+      setup/shift/SS  pass  4.7103 ns (at least 0), scan_in[0] to u_mac_array/g_row[4].u_mac_row/g_pair[0].carry[16]$_DFF_P_/SI
       hold/shift     the same as hold/func at each corner
       drop/VDD 1.7306 % (at most 3), 12.1 mV at clkbuf_sram_57476 (119.178, 47.79)
       drop/VSS 2.3546 % (at most 3), 16.5 mV at clkbuf_sram_57476 (119.178, 48.06)
@@ -193,6 +194,8 @@ Sign-off
       gatesim 18 of 18 items passed   goals 4 of 4   faults 10 of 10 items passed
 
 The lock check was not applicable in this run, because the clone had no lock folder beside it. The release run below compares it.
+
+The two shift lines are copied from the items of the sign-off report. An earlier version of this record gave only the second, so ``setup/shift/SS`` read 4.7103 ns, while the figure ``setup_slack_shift_SS_ns`` of the run and the tables below take the worse of the two paths, 4.667394 ns (+4,667 ps) to ``scan_out[6]``. A clean ``make signoff`` of commit 8616362 gives the same figure.
 
 TNS is 0 in every mode and corner. Figures that touch the SRAMs (timing through them, power, IR drop) rest on their typical-only views and are estimates.
 
