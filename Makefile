@@ -227,7 +227,8 @@ scan-shift:
 	python3 scripts/scan_shift.py $(OWN_ODB) --work build/own-checks/scan_shift
 
 reset-xcheck:
-	python3 scripts/reset_xcheck.py --netlist $(SYNTH_NETLIST) --work build/own-checks/reset_xcheck
+	python3 scripts/reset_xcheck.py --netlist $(SYNTH_NETLIST) --work build/own-checks/reset_xcheck \
+		$(if $(RESET_SOURCES),--sources $(RESET_SOURCES))
 
 vt-share:
 	python3 scripts/vt_share.py $(OWN_ODB)
@@ -324,18 +325,23 @@ GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
 	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
+# $(call gds_commands,DIR): DIR/6_final.gds from DIR/6_final.def
+define gds_commands
+python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--output $(1)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(1)
+$(TIME) -o $(1)/logs/6_gds.time env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	-rd design_name=goldsinny_nnc -rd in_def=$(1)/6_final.def \
+	-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(1)/6_final_new.gds \
+	-rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	-r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/6_gds.log 2>&1 \
+	|| { tail -20 $(1)/logs/6_gds.log; exit 1; }
+@if grep -q '^\[ERROR\]' $(1)/logs/6_gds.log; then grep '^\[ERROR\]' $(1)/logs/6_gds.log; exit 1; fi
+@cat $(1)/logs/6_gds.time
+mv $(1)/6_final_new.gds $(1)/6_final.gds
+endef
+
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $(FLOW_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR)
-	$(TIME) -o $(FLOW_DIR)/logs/6_gds.time env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
-		-rd design_name=goldsinny_nnc -rd in_def=$(FLOW_DIR)/6_final.def \
-		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/6_final_new.gds \
-		-rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 \
-		|| { tail -20 $(FLOW_DIR)/logs/6_gds.log; exit 1; }
-	@if grep -q '^\[ERROR\]' $(FLOW_DIR)/logs/6_gds.log; then grep '^\[ERROR\]' $(FLOW_DIR)/logs/6_gds.log; exit 1; fi
-	@cat $(FLOW_DIR)/logs/6_gds.time
-	mv $(FLOW_DIR)/6_final_new.gds $@
+	$(call gds_commands,$(FLOW_DIR))
 
 # ==========================================================================
 # HAND-OFF VIEWS
@@ -345,30 +351,35 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 # that holds its own corner only.
 
 HANDOFF_DIR := build/handoff
-HANDOFF_RUN = env FLOW_DIR=$(FLOW_DIR) THREADS=4 HANDOFF_DIR=$(HANDOFF_DIR) \
-	openroad -no_init -no_splash -exit -threads 4
+
+# $(call handoff_commands,DIR,HANDOFF): the views of DIR's final database
+define handoff_commands
+@mkdir -p $(2) $(1)/logs
+rm -f $(2)/*
+cp $(1)/6_final.gds $(2)/goldsinny_nnc.gds
+cp $(1)/6_final.spef $(2)/goldsinny_nnc_ss.spef
+cp $(1)/6_final.spef $(2)/goldsinny_nnc_ff.spef
+env FLOW_DIR=$(1) THREADS=4 HANDOFF_DIR=$(2) openroad -no_init -no_splash -exit -threads 4 flow/abstract.tcl \
+	> $(1)/logs/handoff_abstract.log 2>&1 || { tail -20 $(1)/logs/handoff_abstract.log; exit 1; }
+for corner in slow fast; do \
+	CORNER=$$corner FLOW_DIR=$(1) THREADS=4 HANDOFF_DIR=$(2) openroad -no_init -no_splash -exit -threads 4 \
+		flow/timing_model.tcl > $(1)/logs/handoff_$$corner.log 2>&1 \
+		|| { tail -20 $(1)/logs/handoff_$$corner.log; exit 1; }; \
+done
+for mode in func shift; do \
+	MODE=$$mode FLOW_DIR=$(1) THREADS=4 HANDOFF_DIR=$(2) openroad -no_init -no_splash -exit -threads 4 \
+		flow/mode_sdc.tcl > $(1)/logs/handoff_$$mode.log 2>&1 \
+		|| { tail -20 $(1)/logs/handoff_$$mode.log; exit 1; }; \
+done
+ls -l $(2)
+endef
 
 $(FLOW_DIR)/stamps/handoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds flow/abstract.tcl \
 		flow/cut_lef_stripes.py flow/timing_model.tcl flow/mode_sdc.tcl $(BACKEND_TCL) $(FUNC_SDC) flow/shift.sdc FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(HANDOFF_DIR)/goldsinny_nnc.lef: $(FLOW_DIR)/stamps/handoff
-	@mkdir -p $(HANDOFF_DIR) $(FLOW_DIR)/logs
-	rm -f $(HANDOFF_DIR)/*
-	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/goldsinny_nnc.gds
-	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/goldsinny_nnc_ss.spef
-	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/goldsinny_nnc_ff.spef
-	$(HANDOFF_RUN) flow/abstract.tcl > $(FLOW_DIR)/logs/handoff_abstract.log 2>&1 \
-		|| { tail -20 $(FLOW_DIR)/logs/handoff_abstract.log; exit 1; }
-	for corner in slow fast; do \
-		CORNER=$$corner $(HANDOFF_RUN) flow/timing_model.tcl > $(FLOW_DIR)/logs/handoff_$$corner.log 2>&1 \
-			|| { tail -20 $(FLOW_DIR)/logs/handoff_$$corner.log; exit 1; }; \
-	done
-	for mode in func shift; do \
-		MODE=$$mode $(HANDOFF_RUN) flow/mode_sdc.tcl > $(FLOW_DIR)/logs/handoff_$$mode.log 2>&1 \
-			|| { tail -20 $(FLOW_DIR)/logs/handoff_$$mode.log; exit 1; }; \
-	done
-	ls -l $(HANDOFF_DIR)
+	$(call handoff_commands,$(FLOW_DIR),$(HANDOFF_DIR))
 
 handoff: $(HANDOFF_DIR)/goldsinny_nnc.lef
 
@@ -380,10 +391,176 @@ handoff: $(HANDOFF_DIR)/goldsinny_nnc.lef
 # build/signoff.log. RECORD=1 renews runs/signoff.csv with this run's figures.
 RECORD ?=
 
+# Release 1.1 and the region mask ECO of release 1.2 are both built and
+# signed off; their logs are build/signoff.log and build/signoff_mask.log.
 .PHONY: signoff
-signoff: handoff
+signoff: handoff eco-handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > build/signoff.log 2>&1; echo $$? > build/signoff.status
 	tail -40 build/signoff.log
 	$(MAKE) --no-print-directory power-split
-	$(MAKE) -k own-checks HANDOFF_DIR=$(HANDOFF_DIR)
-	@exit $$(cat build/signoff.status)
+	$(MAKE) -k own-checks HANDOFF_DIR=$(HANDOFF_DIR); echo $$? > build/own_checks.status
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > build/signoff_mask.log 2>&1; echo $$? > build/signoff_mask.status
+	tail -40 build/signoff_mask.log
+	python3 scripts/power_split.py build/signoff/goldsinny_nnc_mask
+	$(MAKE) -k eco-own-checks; echo $$? > build/eco_own_checks.status
+	@for status in signoff own_checks signoff_mask eco_own_checks; do \
+		echo "$$status: exit $$(cat build/$$status.status)"; done
+	@exit $$(( $$(cat build/signoff.status) | $$(cat build/own_checks.status) | $$(cat build/signoff_mask.status) | $$(cat build/eco_own_checks.status) ))
+
+# ==========================================================================
+# REGION MASK ECO (RELEASE 1.2)
+# ==========================================================================
+# Release 1.1's database above stays as it is. The ECO applies its patch to a
+# copy of the sources, synthesizes the patched RTL with the release flow's
+# settings, and changes the final database of release 1.1 by script. The
+# back-end stages after the route (ECO repair, fill, final, GDS) and the
+# hand-off views then run on the ECO's folder.
+ECO_DIR       := build/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_PATCH     := eco/region_mask.patch
+ECO_CONFIG    := signoff/goldsinny_nnc_mask.toml
+ECO_HANDOFF   := $(ECO_DIR)/handoff
+ECO_SOURCES   := $(RTL_FILES) $(sort $(wildcard tb/*.sv)) $(sort $(wildcard model/*.py)) \
+	$(sort $(wildcard tests/cases/*)) design.json $(ECO_PATCH)
+ECO_OPENROAD   = env FLOW_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# Base parasitics: sign-off's own extraction of release 1.1, in a run of its
+# own folder
+BASE_PARASITICS := $(ECO_DIR)/base_signoff/parasitics
+
+# $(call eco_stage,SCRIPT,LOG)
+define eco_stage
+@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+$(TIME) -o $(ECO_DIR)/logs/$(2).time $(ECO_OPENROAD) $(1) > $(ECO_DIR)/logs/$(2).log 2>&1 \
+	|| { tail -20 $(ECO_DIR)/logs/$(2).log; exit 1; }
+@cat $(ECO_DIR)/logs/$(2).time
+endef
+
+.PHONY: eco-source eco-synth eco-grt eco-route eco-final eco-gds eco-handoff eco-bench
+eco-source: $(ECO_SRC)/design.json
+eco-synth: $(ECO_DIR)/1_synth.v
+eco-grt: $(ECO_DIR)/5_1_grt.odb
+eco-route: $(ECO_DIR)/5_2_drt.odb
+eco-final: $(ECO_DIR)/6_final.odb
+eco-gds: $(ECO_DIR)/6_final.gds
+eco-handoff: $(ECO_HANDOFF)/goldsinny_nnc.lef
+
+# Patched copy of RTL, model, testbench and cases
+$(ECO_DIR)/stamps/source: $(ECO_SOURCES) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/stamps/source
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	patch -p1 --no-backup-if-mismatch --forward -d $(ECO_SRC) < $(ECO_PATCH)
+
+# The patched RTL's bench, in CI too
+eco-bench: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco_bench
+
+# Synthesis of the patched RTL with the release flow's settings
+ECO_ORFS_WORK := $(ECO_DIR)/orfs
+ECO_ORFS_MAKE  = cd $(ECO_ORFS_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_ORFS_WORK) \
+	FLOW_VARIANT=eco NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	VERILOG_FILES='$(abspath $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))'
+
+$(ECO_DIR)/stamps/1_synth: $(ECO_SRC)/design.json flow/config.mk $(FUNC_SDC) FORCE
+	$(call stamp,$(ECO_SRC)/rtl/*.sv flow/config.mk $(FUNC_SDC),$(DONT_USE_CELLS))
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/stamps/1_synth
+	@mkdir -p $(ECO_ORFS_WORK) $(ECO_DIR)/logs
+	$(ECO_ORFS_MAKE) clean_synth > /dev/null
+	$(TIME) -o $(ECO_DIR)/logs/1_synth.time bash -c "$(ECO_ORFS_MAKE) synth" > $(ECO_DIR)/logs/1_synth.log 2>&1 \
+		|| { tail -30 $(ECO_DIR)/logs/1_synth.log; exit 1; }
+	@cat $(ECO_DIR)/logs/1_synth.time
+	cp $(ECO_ORFS_WORK)/results/asap7/goldsinny_nnc/eco/1_2_yosys.v $@
+
+# Sign-off's extraction of the base database
+$(ECO_DIR)/stamps/base_parasitics: $(FLOW_DIR)/6_final.odb FORCE
+	$(call stamp,$(FLOW_DIR)/6_final.odb)
+
+$(BASE_PARASITICS)/SS.spef: $(ECO_DIR)/stamps/base_parasitics
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out $(ECO_DIR)/base_signoff \
+		> $(ECO_DIR)/base_parasitics.log 2>&1 || { tail -20 $(ECO_DIR)/base_parasitics.log; exit 1; }
+	@tail -2 $(ECO_DIR)/base_parasitics.log
+	test -s $(BASE_PARASITICS)/SS.spef && test -s $(BASE_PARASITICS)/FF.spef
+
+# The ECO on the routed database: new cells, their placement and the global
+# route of the nets whose pins changed
+$(ECO_DIR)/stamps/5_1_grt: $(FLOW_DIR)/6_final.odb $(BASE_PARASITICS)/SS.spef $(ECO_DIR)/1_synth.v \
+		eco/region_mask.tcl $(BACKEND_TCL) $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(BASE_PARASITICS)/FF.spef $(FLOW_DIR)/scan/*)
+
+$(ECO_DIR)/5_1_grt.odb: $(ECO_DIR)/stamps/5_1_grt
+	@mkdir -p $(ECO_DIR)/logs
+	$(TIME) -o $(ECO_DIR)/logs/5_1_grt.time env FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) \
+		BASE_PARASITICS=$(BASE_PARASITICS) THREADS=$(THREADS) \
+		openroad -no_init -no_splash -exit -threads $(THREADS) eco/region_mask.tcl > $(ECO_DIR)/logs/5_1_grt.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/logs/5_1_grt.log; exit 1; }
+	@cat $(ECO_DIR)/logs/5_1_grt.time
+	@grep '^ECO: .* cells added' $(ECO_DIR)/logs/5_1_grt.log | tail -1
+
+# Detailed route
+$(ECO_DIR)/stamps/5_2_drt: $(ECO_DIR)/5_1_grt.odb eco/region_mask_route.tcl $(FLOW_TCL) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_DIR)/eco_changes.tsv)
+
+$(ECO_DIR)/5_2_drt.odb: $(ECO_DIR)/stamps/5_2_drt
+	$(call eco_stage,eco/region_mask_route.tcl,5_2_drt)
+
+# Timing repair, fill and the final database: the release flow's stages on the
+# ECO's folder
+$(ECO_DIR)/stamps/5_3_eco: $(ECO_DIR)/5_2_drt.odb flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_DIR)/5_3_eco.odb: $(ECO_DIR)/stamps/5_3_eco
+	$(call eco_stage,flow/eco.tcl,5_3_eco)
+
+$(ECO_DIR)/stamps/6_1_fill: $(ECO_DIR)/5_3_eco.odb flow/fill.tcl $(FLOW_TCL) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_DIR)/6_1_fill.odb: $(ECO_DIR)/stamps/6_1_fill
+	$(call eco_stage,flow/fill.tcl,6_1_fill)
+
+$(ECO_DIR)/stamps/6_final: $(ECO_DIR)/6_1_fill.odb flow/final.tcl $(BACKEND_TCL) $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/6_final
+	$(call eco_stage,flow/final.tcl,6_final)
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
+	$(call gds_commands,$(ECO_DIR))
+
+# Hand-off views of release 1.2
+$(ECO_DIR)/stamps/handoff: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds flow/abstract.tcl \
+		flow/cut_lef_stripes.py flow/timing_model.tcl flow/mode_sdc.tcl $(BACKEND_TCL) $(FUNC_SDC) flow/shift.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_HANDOFF)/goldsinny_nnc.lef: $(ECO_DIR)/stamps/handoff
+	$(call handoff_commands,$(ECO_DIR),$(ECO_HANDOFF))
+
+# Own checks on the ECO's database: the reset check reads the patched
+# netlist with the patched harness, and the scan checks the ECO's chain files.
+# The floorplan check reads the base stages for the floorplan items and the
+# ECO's routed database for the chains, whose clk chains may differ by the
+# flops that the ECO adds to them.
+ECO_ADDED_FLOPS := 4
+ECO_OWN_ODB       ?= $(ECO_DIR)/6_final.odb
+ECO_SYNTH_NETLIST ?= $(ECO_DIR)/1_synth.v
+
+.PHONY: eco-own-checks eco-scan-shift eco-reset-xcheck eco-check-floorplan
+eco-own-checks: $(ECO_SRC)/design.json
+	$(MAKE) -k own-checks OWN_ODB=$(ECO_OWN_ODB) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
+		RESET_SOURCES=$(ECO_SRC) HANDOFF_DIR=$(ECO_HANDOFF)
+	$(MAKE) --no-print-directory eco-check-floorplan
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift OWN_ODB=$(ECO_OWN_ODB)
+
+eco-reset-xcheck:
+	$(MAKE) --no-print-directory reset-xcheck SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) RESET_SOURCES=$(ECO_SRC)
+
+eco-check-floorplan:
+	SCAN_ADDED_FLOPS=$(ECO_ADDED_FLOPS) $(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(ECO_OWN_ODB)

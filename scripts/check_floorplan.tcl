@@ -502,8 +502,12 @@ check scan_chains {
     if {[dict size $seen] != $flops} {
         lappend problems "[dict size $seen] of $flops scan flops in chains"
     }
+    # The stitch cuts the clk chains within one flop of each other. Flops that
+    # an ECO adds join the chain of their own branch and may widen that spread
+    # by their number, SCAN_ADDED_FLOPS.
+    set added_flops [expr {[info exists ::env(SCAN_ADDED_FLOPS)] ? $::env(SCAN_ADDED_FLOPS) : 0}]
     set clk_lengths [lrange $lengths 0 6]
-    if {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] > 1} {
+    if {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] > 1 + $added_flops} {
         lappend problems "clk chains of $clk_lengths flops"
     }
     item scan_chains [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : "lengths $lengths, $flops flops each once, branch crossings $crossings as planned, $latch_count lock-up latches"}]

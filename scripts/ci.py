@@ -39,8 +39,12 @@ def main():
         f"signoff run {CONFIG} --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function",
     )
     results["cases"] = finish(start("cases", "python3 model/generate_cases.py --check"))
+
+    # Release 1.2: the region mask patch applied to a copy, with its own bench
+    mask = start("mask", "make eco-bench")
     results["flow"] = finish(start("flow", "make place-detail THREADS=8"))
     results["function"] = finish(function)
+    results["mask"] = finish(mask)
 
     if results["flow"]:
         results["early"] = finish(start("early", f"signoff run {CONFIG} --early {PLACED} -j 8"))

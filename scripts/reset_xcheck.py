@@ -9,8 +9,8 @@ from pathlib import Path
 from cell_models import CheckError, netlist_masters, run_tool, write_models
 
 ROOT = Path(__file__).resolve().parent.parent
-HARNESS = [ROOT / "tests/cases/reset_xcheck_tb.sv", ROOT / "tests/cases/ICGx1_ASAP7_75t_R.sv",
-           ROOT / "tb/fakeram7_256x32.sv", ROOT / "tb/fakeram7_64x256.sv"]
+HARNESS = ["tests/cases/reset_xcheck_tb.sv", "tests/cases/ICGx1_ASAP7_75t_R.sv",
+           "tb/fakeram7_256x32.sv", "tb/fakeram7_64x256.sv"]
 
 
 def simulate(view, sources, defines, work):
@@ -33,7 +33,9 @@ def simulate(view, sources, defines, work):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the RTL files that design.json lists")
+    parser.add_argument("--sources", default=str(ROOT),
+                        help="folder that holds design.json, rtl/, tb/ and tests/cases/, for example a patched copy")
+    parser.add_argument("--rtl", help="folder of the RTL files that design.json lists, default rtl/ of the sources")
     parser.add_argument("--netlist", default="build/flow/1_synth.v")
     parser.add_argument("--work", default="build/own-checks/reset_xcheck")
     arguments = parser.parse_args()
@@ -43,13 +45,19 @@ def main():
     failures = 0
 
     # RTL
-    files = json.loads((ROOT / "design.json").read_text())["files"]
-    sources = [Path(arguments.rtl) / Path(name).name for name in files]
+    root = Path(arguments.sources)
+    harness = [root / name for name in HARNESS]
+    for path in harness:
+        if not path.is_file():
+            raise CheckError(f"no harness file {path}")
+    rtl = Path(arguments.rtl) if arguments.rtl else root / "rtl"
+    files = json.loads((root / "design.json").read_text())["files"]
+    sources = [rtl / Path(name).name for name in files]
     for path in sources:
         if not path.is_file():
             raise CheckError(f"no RTL file {path}")
-    print(f"rtl: {len(sources)} files from {arguments.rtl}, SRAM models of tb/, both resets low for 8 clk cycles")
-    failures += simulate("rtl", HARNESS + sources, [], work) > 0
+    print(f"rtl: {len(sources)} files from {rtl}, harness and SRAM models of {root}, both resets low for 8 clk cycles")
+    failures += simulate("rtl", harness + sources, [], work) > 0
 
     # SYNTHESIZED NETLIST
     netlist = Path(arguments.netlist)
@@ -58,7 +66,7 @@ def main():
     models = work / "cell_models.v"
     write_models(netlist_masters(netlist), models, work)
     print(f"netlist: {netlist} with cell models from the typical Liberty")
-    failures += simulate("netlist", HARNESS + [models, netlist], ["-DNETLIST"], work) > 0
+    failures += simulate("netlist", harness + [models, netlist], ["-DNETLIST"], work) > 0
 
     return failures
 
