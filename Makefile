@@ -436,7 +436,8 @@ $(TIME) -o $(ECO_DIR)/logs/$(2).time $(ECO_OPENROAD) $(1) > $(ECO_DIR)/logs/$(2)
 @cat $(ECO_DIR)/logs/$(2).time
 endef
 
-.PHONY: eco-source eco-synth eco-grt eco-route eco-final eco-gds eco-handoff eco-bench
+.PHONY: region-mask eco-source eco-synth eco-grt eco-route eco-final eco-gds eco-handoff eco-bench
+region-mask: eco-gds
 eco-source: $(ECO_SRC)/design.json
 eco-synth: $(ECO_DIR)/1_synth.v
 eco-grt: $(ECO_DIR)/5_1_grt.odb

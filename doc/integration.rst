@@ -5,6 +5,33 @@ The trigger ASIC's top level places 24 instances of ``goldsinny_nnc``, one per c
 
 Measured figures are those of run ``release_1_1``, the release 1.1 build (commit d8941ff), and each is given once, in the section it belongs to. The outline, pins, M7 openings and supply pins are the same as in release 1.0. Figures that rest on the typical-only SRAM views are marked as estimates.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the region mask, CONTROL bit 3 (*Goldsinny-NNC interface*, section Region mask), as an ECO on the routed database of release 1.1 (run ``release_1_2``). The sections below keep the figures of release 1.1 where release 1.2 leaves them unchanged, and this section gives what changes for the top:
+
+- Outline, pins and their order, M7 openings, supply pins and the LEF are those of release 1.1. No cell of release 1.1 moved and none was removed. @@ECO_CELLS@@
+- Software must write CONTROL with bit 3 as wanted. A write of 0x1 starts the run unmasked, as before, and a read of CONTROL returns bit 3. Releases 1.0 and 1.1 read 0 there.
+- A masked instance still sends one decision per crossing with valid 1, at the same 32-cycle latency. Only its pass bit is 0, so the global merger sees the instance's crossing numbers as before.
+- Two scan chains grow. Chain 0 takes the three context and window flops of the mask and chain 2 the CONTROL flop, so the tester must shift 997 cycles to fill the longest chain, and the polarity at ``scan_out`` changes for both:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - chain
+       - release 1.1 flops, at ``scan_out``
+       - release 1.2 flops, at ``scan_out``
+     * - 0
+       - 994, as shifted in
+       - 997, inverted
+     * - 2
+       - 993, inverted
+       - 994, as shifted in
+
+  The other chains, the branch crossings and the lock-up latches are unchanged. The ECO writes the new order to ``build/eco/scan/chain_N.txt`` and ``build/eco/scan/plan.tsv``.
+- @@ECO_TIMING@@
+- All hand-off views of release 1.2 come from the ECO's final database and are written by ``make eco-handoff`` to ``build/eco/handoff``, with the same names, contents and omissions as those of release 1.1 (section Hand-off views).
+
 Placement
 ---------
 

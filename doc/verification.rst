@@ -71,3 +71,18 @@ The latency must stay at its RTL value on every crossing of the sustained worklo
 
 - on the RTL, in the ``bench`` check (``bench_latency_min_cycles`` and ``bench_latency_max_cycles`` both 32, ``latency_spread_cycles`` 0)
 - on the synthesized netlist and on the final netlist, in the ``gatesim`` check, each from four starts (three random starts and all ones), where the bench compares every decision word and its cycle with the model's
+
+Region mask (release 1.2)
+-------------------------
+
+The region mask comes with release 1.2 as a patch to a copy of the sources (``eco/region_mask.patch``), so the locked testbench and cases stay as they are, and the ECO's sign-off configuration (``signoff/goldsinny_nnc_mask.toml``) reads the patched copy. The model's change, the new cases and the new bench checks were written from the interface note, by someone other than the author of the RTL change, and run against the patched RTL.
+
+- The model keeps CONTROL bit 3, clears it on a core reset, keeps it through ``axi_rst_n``, samples it with the weight set when a frame is accepted and forces pass to 0 for a masked frame. The generator's second, independent computation of each decision applies the mask too.
+- Run ``mask`` is the sustained workload at 27-cycle spacing with 16 CONTROL writes that toggle the mask, some also changing the weight set. Their performed edge lands so that the next ``tower_frame`` is sampled at *A+0*, *A+1*, *A+2* and *A+3* of the access, and the frames on either side of each write pass when unmasked, so bit 46 visibly changes. The run ends with a cut while masked, cuts across a mask change in both directions and run cleared while masked. 29 of its 69 decisions are masked.
+- Run ``mask_resets`` holds ``rst_n`` low twice and ``axi_rst_n`` low twice with masked frames in flight, and reads and writes CONTROL in the first cycle after each reset ends. 13 of its 44 decisions are masked.
+- The bench keeps its own copy of CONTROL from the responses that it sees, checks every CONTROL read against it, checks that every frame taken with the mask has pass 0, and checks in every run that each complete frame gives exactly one decision 32 cycles after its last word and that ``dec_result`` is 0 in every other cycle.
+- The bench reads its cases from ``+cases=DIR`` (default ``tests/cases``), and an unreadable case now ends the run on BENCH FAIL.
+- The CONTROL read-back of run ``registers`` now expects bit 3 (0xF for a write of 0xFFFFFFFF, 0xA for 0xAAAAAAAA), so the patch changes that case file. Every other existing case regenerates byte for byte.
+- The four-state reset harness of the copy also watches the mask register.
+
+Three broken copies of the patched RTL were each caught by the new runs: the decision using the live mask instead of the frame's, the mask not cleared by ``rst_n``, and the mask sampled one cycle late. The results of ``goldsinny_nnc_mask`` on the patched RTL, from ``--only lock,design,bench`` and ``--only coverage,mutants``: all eleven runs pass, coverage is 100% of 406 lines and 100% of 119 branches, and the mutants are 28 of 30 caught over all modules and 19 of 20 in control logic, with the same two survivors as above. None of the 50 drawn mutants lies in the mask logic itself, which the broken copies above and ``equiv`` cover instead.

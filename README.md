@@ -10,8 +10,17 @@ The picture is the final database of run `release_1_1`: the eight table SRAMs (T
 
 | release | commit | run | verdict |
 |---|---|---|---|
+| 1.2 | @@COMMIT@@ | `release_1_2` | @@VERDICT12@@ |
 | 1.1 | b29c18f | `release_1_1` | SIGNOFF PASS in both modes, 28 checks (lock not applicable in the build clone); release run SIGNOFF PASS, 30 passed |
 | 1.0 | aa09f1e | `release_1_0` | SIGNOFF PASS in both modes, 29 checks; release run SIGNOFF PASS, 30 passed |
+
+Release 1.2 is release 1.1 with the region mask, CONTROL bit 3, which takes the instance's region out of the trigger at run time: a masked frame's decision keeps its valid bit, crossing number, position, cluster ET, score and latency, and its pass bit is 0. The change comes as an ECO on the routed database of release 1.1, so the frozen RTL and the flow scripts stay as they are and `make` still rebuilds release 1.1. The RTL, model, testbench and case changes are `eco/region_mask.patch`, which `make` applies to a copy under `build/eco/src`. `eco/region_mask.tcl` adds the new flops and gates to release 1.1's final database, places them with every other cell locked and routes the changed nets again by incremental global route, `eco/region_mask_route.tcl` runs the detailed route, and the release flow's repair, fill and final stages then run on the ECO's folder. `make region-mask` builds the ECO through its GDS, `make eco-handoff` its hand-off views, and the ECO has its own sign-off configuration, `signoff/goldsinny_nnc_mask.toml`, with the same limits, a `[frozen]` table against release 1.1 and its own goals. @@RELEASE12@@
+
+Targets of the ECO (release 1.2), from its configuration:
+
+| target | measured in `release_1_2` |
+|---|---|
+@@ECO_TARGETS@@
 
 Release 1.1 is signed off. It keeps the function, the frozen RTL (commit 1ee91e8), the outline, macros, pins, supply grid, modes and limits of release 1.0, and recovers the hold buffers and clock insertion that release 1.0 spent. The scan chains are ordered by clock branch, with a lock-up latch at each of the 112 crossings between branches, and the tree stage takes out the tree builder's delay buffers and balances every branch to one target. The run started from a fresh clone of commit 881e6e2 and an empty build folder with `make signoff RECORD=1`. Its first sign-off missed the clock slew limit on one flop and a fault's build stopped at a lock-up latch, so the clone moved to commit d8941ff and `make` rebuilt from the tree stage on (the placed database, whose inputs had not changed, stayed). The release run, `signoff run signoff/goldsinny_nnc.toml --release` on a clean checkout of the release commit b29c18f with that build, gives **SIGNOFF PASS**: 30 passed, the lock and the run's record included; not applicable: frozen, antenna, rebuilt, levels. The record is `runs/release_1_1.rst`, its figures are in `runs/signoff.csv`, and the trials that led to the flow are in `runs/tree_1_1.rst`.
 
@@ -79,7 +88,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks that the committed bench cases equal the model's output, runs `signoff run signoff/goldsinny_nnc.toml --only lock,design,bench,coverage,mutants`, runs the flow through detailed placement, runs `signoff run --early` on the placed database and holds the placed design to the floorplan and scan targets, each scan chain to one run per clock branch with a lock-up latch at every planned crossing among them. It prints `N passed, M failed` at the end.
+It checks that the committed bench cases equal the model's output, runs `signoff run signoff/goldsinny_nnc.toml --only lock,design,bench,coverage,mutants`, applies the region mask patch to a copy and runs `signoff run signoff/goldsinny_nnc_mask.toml --only lock,design,bench` on it, runs the flow through detailed placement, runs `signoff run --early` on the placed database and holds the placed design to the floorplan and scan targets, each scan chain to one run per clock branch with a lock-up latch at every planned crossing among them. It prints `N passed, M failed` at the end.
 
 Other targets:
 
@@ -89,7 +98,10 @@ Other targets:
 | `make synth`, `floorplan`, `pdn`, `scan-swap`, `place-global`, `scan-stitch`, `place-detail` | one stage and those before it; a stage reruns when the content of its inputs changes |
 | `make cts`, `global-route`, `detail-route`, `eco`, `fill`, `final`, `gds` | the back-end stages, the same way; `DRT_ITERATIONS=N` ends the detailed route after its iteration N (0 is the first pass) |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF with the M7 stripes open, netlist, SPEF, Liberty at SS and at FF (one corner a session), SDC of each mode |
-| `make signoff` | everything above, then `signoff run signoff/goldsinny_nnc.toml` in both modes and `make own-checks`; `RECORD=1` renews `runs/signoff.csv` |
+| `make region-mask` | the region mask ECO of release 1.2 through its GDS in `build/eco`: the patched sources (`make eco-source`), their synthesis (`eco-synth`), the ECO's cells and global route (`eco-grt`), detailed route (`eco-route`), then repair, fill and final database (`eco-final`) and GDS (`eco-gds`), each stage rerun when the content of its inputs changes |
+| `make eco-handoff` | the hand-off views of release 1.2 in `build/eco/handoff` |
+| `make eco-bench` | the patched testbench through `signoff run signoff/goldsinny_nnc_mask.toml --only lock,design,bench`, also run by CI |
+| `make signoff` | everything above for both releases, then `signoff run` of `signoff/goldsinny_nnc.toml` and of `signoff/goldsinny_nnc_mask.toml` in both modes, with `make own-checks` on each database (`make eco-own-checks` for the ECO's, with the floorplan and scan check); `RECORD=1` renews `runs/signoff.csv` |
 | `make bench` | the testbench through `signoff` |
 | `make mutants` | coverage and mutants through `signoff` |
 | `make cases` | regenerates `tests/cases/` from the model |
@@ -109,6 +121,7 @@ Other targets:
 | `tests/cases/` | generated bench cases |
 | `flow/` | constraints by mode, synthesis configuration and the OpenROAD stages |
 | `scripts/` | CI steps, floorplan and scan check, own sign-off checks, power split, layout picture |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `eco/` | the region mask ECO of release 1.2: the patch to the sources and the scripts on the routed database |
+| `signoff/` | sign-off configurations of both releases, locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run table and run records |
