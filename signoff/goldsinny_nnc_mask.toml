@@ -86,7 +86,7 @@ reason = "scan flops and their chains are inserted after synthesis; scan_out is 
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
