@@ -111,7 +111,7 @@ The plan was reviewed before design work by reviewers who had not written it and
 Region mask ECO
 ---------------
 
-The change of release 1.2 (the region mask, CONTROL bit 3, added by ECO to the routed database of release 1.1) was given before its patch was written to a reviewer who had no part in it, with the requirements, the changed interface rows and the ECO plan (specification, Region mask and Region mask ECO). The reviewer worked cases by hand through the plan, the frozen RTL, the model, the flow's ECO stage, the scan scripts and the sign-off tool's notes on frozen checks. Nothing was simulated in the review. The findings and what became of them:
+The change of release 1.2 (the region mask, CONTROL bit 3, added by ECO to the routed database of release 1.1) was given, before its patch was assembled, to a reviewer who had no part in it, with the requirements, the changed interface rows and the ECO plan (specification, Region mask and Region mask ECO). The reviewer worked cases by hand through the plan, the frozen RTL, the model, the flow's ECO stage, the scan scripts and the sign-off tool's notes on frozen checks. Nothing was simulated in the review. The findings and what became of them:
 
 .. list-table::
    :header-rows: 1

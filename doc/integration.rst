@@ -3,14 +3,14 @@ Goldsinny-NNC integration notes
 
 The trigger ASIC's top level places 24 instances of ``goldsinny_nnc``, one per calorimeter region. Each instance is a hard block of 199.692 x 133.920 um on ASAP7 with its own clock trees, power grid and scan chains, and it takes its towers on the west edge and sends its decision from the east edge. The ports and registers are defined in *Goldsinny-NNC interface*.
 
-Measured figures are those of run ``release_1_1``, the release 1.1 build (commit d8941ff), and each is given once, in the section it belongs to. The outline, pins, M7 openings and supply pins are the same as in release 1.0. Figures that rest on the typical-only SRAM views are marked as estimates.
+Measured figures are those of run ``release_1_1``, the release 1.1 build (commit d8941ff), unless the section Release 1.2 gives another, and each is given once, in the section it belongs to. The outline, pins, M7 openings and supply pins are the same as in release 1.0. Figures that rest on the typical-only SRAM views are marked as estimates.
 
 Release 1.2
 -----------
 
 Release 1.2 adds the region mask, CONTROL bit 3 (*Goldsinny-NNC interface*, section Region mask), as an ECO on the routed database of release 1.1 (run ``release_1_2``). The sections below keep the figures of release 1.1 where release 1.2 leaves them unchanged, and this section gives what changes for the top:
 
-- Outline, pins and their order, M7 openings, supply pins and the LEF are those of release 1.1. No cell of release 1.1 moved and none was removed. @@ECO_CELLS@@
+- Outline, pins and their order, M7 openings, supply pins and the LEF are those of release 1.1. No cell of release 1.1 moved and none was removed. The ECO adds 22 standard cells (4 scan flops, 11 gates and 7 hold buffers) and moves one gate of the register file to SLVT, for 55,025 standard cells, and 305 nets carry new wires.
 - Software must write CONTROL with bit 3 as wanted. A write of 0x1 starts the run unmasked, as before, and a read of CONTROL returns bit 3. Releases 1.0 and 1.1 read 0 there.
 - A masked instance still sends one decision per crossing with valid 1, at the same 32-cycle latency. Only its pass bit is 0, so the global merger sees the instance's crossing numbers as before.
 - Two scan chains grow. Chain 0 takes the three context and window flops of the mask and chain 2 the CONTROL flop, so the tester must shift 997 cycles to fill the longest chain, and the polarity at ``scan_out`` changes for both:
@@ -29,7 +29,8 @@ Release 1.2 adds the region mask, CONTROL bit 3 (*Goldsinny-NNC interface*, sect
        - 994, as shifted in
 
   The other chains, the branch crossings and the lock-up latches are unchanged. The ECO writes the new order to ``build/eco/scan/chain_N.txt`` and ``build/eco/scan/plan.tsv``.
-- @@ECO_TIMING@@
+- Timing at the ports is that of release 1.1 within a fraction of a picosecond. Read as the top reads them, the views of release 1.2 give the tower inputs +265.7 ps of setup at SS and +72.2 ps of hold at FF, the decision output +233.3 and +113.8 ps, the AXI inputs +657.3 and +53.1 ps and the AXI outputs +791.2 and +62.6 ps, and a ``clk`` insertion from 243.0 ps at SS to 220.0 ps at FF at its ends (run record ``release_1_2``). Inside the block, sign-off gives setup +10.3 ps at SS and hold +6.5 ps at FF, in both modes.
+- Power and IR drop are those of release 1.1 to the stated digits (68.13 mW at TT on the workload, 1.73% on VDD and 2.35% on VSS), both estimates.
 - All hand-off views of release 1.2 come from the ECO's final database and are written by ``make eco-handoff`` to ``build/eco/handoff``, with the same names, contents and omissions as those of release 1.1 (section Hand-off views).
 
 Placement

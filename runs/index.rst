@@ -196,3 +196,13 @@ Each run that decided something has a record beside this table. Timing is at the
      - 0 (router); 0 in the judged deck rules
      - 59,063 placed (55,003 without taps)
      - 54.46%
+   * - :doc:`release_1_2`
+     - 8616362 (release 1.1 rebuilt), b1b901f to e028954 (the region mask ECO)
+     - release 1.2: release 1.1 rebuilt from a fresh clone and an empty build folder, identical to ``release_1_1``; the region mask ECO on its final database (22 cells added, none moved, 305 nets rerouted by sign-off's count), detailed route without the tree's non-default rules after a first try stopped on DRT-1231; both configurations signed off: SIGNOFF PASS
+     - +10.3 (sign-off)
+     - 0
+     - +6.5 at FF (sign-off)
+     - 0
+     - 0 (router); 0 in the judged deck rules
+     - 59,085 placed (55,025 without taps)
+     - 54.47%

@@ -195,7 +195,7 @@ Sign-off
 
 The lock check was not applicable in this run, because the clone had no lock folder beside it. The release run below compares it.
 
-The two shift lines are copied from the items of the sign-off report. An earlier version of this record gave only the second, so ``setup/shift/SS`` read 4.7103 ns, while the figure ``setup_slack_shift_SS_ns`` of the run and the tables below take the worse of the two paths, 4.667394 ns (+4,667 ps) to ``scan_out[6]``. A clean ``make signoff`` of commit 8616362 gives the same figure.
+The two shift lines are copied from the items of the sign-off report. An earlier version of this record gave only the second, so ``setup/shift/SS`` read 4.7103 ns, while the figure ``setup_slack_shift_SS_ns`` of the run and the tables below take the worse of the two paths, 4.667394 ns (+4,667 ps) to ``scan_out[6]``. The rebuild of release 1.1 from an empty build folder in run ``release_1_2`` (the flow of commit 8616362) gives the same figure.
 
 TNS is 0 in every mode and corner. Figures that touch the SRAMs (timing through them, power, IR drop) rest on their typical-only views and are estimates.
 

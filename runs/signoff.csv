@@ -17,3 +17,21 @@ goldsinny_nnc,setup_slack_ns,0.009835
 goldsinny_nnc,synth_cells,51529
 goldsinny_nnc,timed_endpoints,30558
 goldsinny_nnc,wire_length_um,455853
+goldsinny_nnc_mask,bench_cycles_per_decision,27
+goldsinny_nnc_mask,bench_latency_max_cycles,32
+goldsinny_nnc_mask,bench_latency_min_cycles,32
+goldsinny_nnc_mask,bench_workload_end_ns,11539.4
+goldsinny_nnc_mask,bench_workload_start_ns,8768.3
+goldsinny_nnc_mask,cell_area_um2,8138.48
+goldsinny_nnc_mask,core_area_um2,26026.8
+goldsinny_nnc_mask,die_area_um2,26742.8
+goldsinny_nnc_mask,excepted_endpoints,0
+goldsinny_nnc_mask,exceptions,2
+goldsinny_nnc_mask,hold_slack_ns,0.006516
+goldsinny_nnc_mask,latency_spread_cycles,0
+goldsinny_nnc_mask,period_ns,0.924
+goldsinny_nnc_mask,power_mw,68.1297
+goldsinny_nnc_mask,setup_slack_ns,0.010261
+goldsinny_nnc_mask,synth_cells,51613
+goldsinny_nnc_mask,timed_endpoints,30574
+goldsinny_nnc_mask,wire_length_um,456551

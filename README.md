@@ -2,25 +2,41 @@
 
 Goldsinny-NNC is the neural cluster classifier of a Level-1 calorimeter trigger ASIC, one instance per calorimeter region. On every bunch crossing it takes 200 tower codes on eight lanes, calibrates them through per-lane tables, finds the highest local maximum among the central 3 x 3 positions and scores the 8 x 8 x 2 window around it with an 8-neuron hidden layer and an output neuron. A 48-bit decision leaves the east edge exactly 32 cycles after the last tower word. The block is hardened flat on ASAP7 at 1.082 GHz with about 52,000 standard cells and ten SRAM macros. Configuration is over AXI4-Lite on a synchronous half-rate clock.
 
-![Floorplan of release 1.1, run release_1_1](runs/layout.png)
+![Floorplan of release 1.2, run release_1_2](runs/layout.png)
 
-The picture is the final database of run `release_1_1`: the eight table SRAMs (T0 to T7) in two rows in the western third, the two weight SRAMs north and south in the centre with their pins facing the MAC array in the east, the standard cells in grey, the seven M7 stripes kept free for the chip's trigger buses in blue, and the pin groups by edge. The routed view, wires by layer, is `runs/layout_routed.png`.
+The picture is the final database of run `release_1_2`, which places every cell of release 1.1 where it was: the eight table SRAMs (T0 to T7) in two rows in the western third, the two weight SRAMs north and south in the centre with their pins facing the MAC array in the east, the standard cells in grey, the seven M7 stripes kept free for the chip's trigger buses in blue, and the pin groups by edge. The routed view, wires by layer, is `runs/layout_routed.png` (run `release_1_1`).
 
 ## Releases
 
 | release | commit | run | verdict |
 |---|---|---|---|
-| 1.2 | @@COMMIT@@ | `release_1_2` | @@VERDICT12@@ |
+| 1.2 | the commit that records run `release_1_2` | `release_1_2` | SIGNOFF PASS in both modes for `goldsinny_nnc_mask`, 29 checks, and for `goldsinny_nnc` rebuilt, 28 checks (lock not applicable in the build clone) |
 | 1.1 | b29c18f | `release_1_1` | SIGNOFF PASS in both modes, 28 checks (lock not applicable in the build clone); release run SIGNOFF PASS, 30 passed |
 | 1.0 | aa09f1e | `release_1_0` | SIGNOFF PASS in both modes, 29 checks; release run SIGNOFF PASS, 30 passed |
 
-Release 1.2 is release 1.1 with the region mask, CONTROL bit 3, which takes the instance's region out of the trigger at run time: a masked frame's decision keeps its valid bit, crossing number, position, cluster ET, score and latency, and its pass bit is 0. The change comes as an ECO on the routed database of release 1.1, so the frozen RTL and the flow scripts stay as they are and `make` still rebuilds release 1.1. The RTL, model, testbench and case changes are `eco/region_mask.patch`, which `make` applies to a copy under `build/eco/src`. `eco/region_mask.tcl` adds the new flops and gates to release 1.1's final database, places them with every other cell locked and routes the changed nets again by incremental global route, `eco/region_mask_route.tcl` runs the detailed route, and the release flow's repair, fill and final stages then run on the ECO's folder. `make region-mask` builds the ECO through its GDS, `make eco-handoff` its hand-off views, and the ECO has its own sign-off configuration, `signoff/goldsinny_nnc_mask.toml`, with the same limits, a `[frozen]` table against release 1.1 and its own goals. @@RELEASE12@@
+Release 1.2 is release 1.1 with the region mask, CONTROL bit 3, which takes the instance's region out of the trigger at run time: a masked frame's decision keeps its valid bit, crossing number, position, cluster ET, score and latency, and its pass bit is 0. The change comes as an ECO on the routed database of release 1.1, so the frozen RTL and the flow scripts stay as they are and `make` still rebuilds release 1.1. The RTL, model, testbench and case changes are `eco/region_mask.patch`, which `make` applies to a copy under `build/eco/src`. `eco/region_mask.tcl` adds the new flops and gates to release 1.1's final database, places them with every other cell locked and routes the changed nets again by incremental global route, `eco/region_mask_route.tcl` runs the detailed route, and the release flow's repair, fill and final stages then run on the ECO's folder. `make region-mask` builds the ECO through its GDS, `make eco-handoff` its hand-off views, and the ECO has its own sign-off configuration, `signoff/goldsinny_nnc_mask.toml`, with the same limits, a `[frozen]` table against release 1.1 and its own goals.
+
+The run started from a fresh clone of commit 8616362 and an empty build folder. It rebuilt release 1.1 bit for bit (the final DEF and netlist equal those of run `release_1_1`), then built the ECO and signed off both configurations with `make signoff RECORD=1`. Its first ECO detailed route stopped on DRT-1231 after tearing up untouched clock nets, because read back from the database the tree's non-default rules produced markers that the release flow's router and sign-off had not found. The route stage now takes those rules off for the route, and the run went on from the detailed route at commit e028954. The record is `runs/release_1_2.rst`. `signoff/pending` is empty.
 
 Targets of the ECO (release 1.2), from its configuration:
 
 | target | measured in `release_1_2` |
 |---|---|
-@@ECO_TARGETS@@
+| cells moved: 0 | 0 (sign-off frozen check) |
+| cells added: at most 200 | 22: 4 scan flops, 11 gates, 7 hold buffers; 1 more cell resized to SLVT |
+| nets rerouted: at most 560 (1% of 55,946) | 305 by sign-off's count: 22 new nets, 44 existing nets with new wires, 240 tree nets whose wires kept their shapes but lost the non-default rule's mark |
+| setup at least +5 ps, every corner, both modes | func +10.3 / +147.8 / +189.7 ps at SS / TT / FF; shift +4,667.7 / +4,750.7 / +4,799.7 ps |
+| hold at least +5 ps, every corner, both modes | +27.7 / +16.4 / +6.5 ps at SS / TT / FF, the same in both modes |
+| frozen ports, pins, pin order, outline, placement, clock tree | no change, the four new flops aside as the configuration's `except` lists them |
+| `equiv` against the resynthesized patched RTL, `rtl` against the patched RTL | both passed |
+| latency 32 on every crossing with the mask set and toggling | RTL, synthesized and final netlist, runs `mask` and `mask_resets` among the eleven (bench and gatesim) |
+| CI within 20 minutes, with the ECO's bench | 9 min 56 s on a loaded machine, 6 passed |
+
+Open in release 1.2, besides what stays open from release 1.1 below:
+
+- The ECO's new and rerouted wires were routed without the tree's non-default rule in force, so their spacing to the tree's nets is the LEF's, and sign-off does not judge the rule's spacing. The tree's wires kept their shapes but are marked TAPER in the database.
+- No drawn mutant lies in the mask logic. It rests on the new bench runs, three broken copies of the RTL and the equivalence proofs.
+- A decision due in the first reset cycle is in no bench case (design review M10).
 
 Release 1.1 is signed off. It keeps the function, the frozen RTL (commit 1ee91e8), the outline, macros, pins, supply grid, modes and limits of release 1.0, and recovers the hold buffers and clock insertion that release 1.0 spent. The scan chains are ordered by clock branch, with a lock-up latch at each of the 112 crossings between branches, and the tree stage takes out the tree builder's delay buffers and balances every branch to one target. The run started from a fresh clone of commit 881e6e2 and an empty build folder with `make signoff RECORD=1`. Its first sign-off missed the clock slew limit on one flop and a fault's build stopped at a lock-up latch, so the clone moved to commit d8941ff and `make` rebuilt from the tree stage on (the placed database, whose inputs had not changed, stayed). The release run, `signoff run signoff/goldsinny_nnc.toml --release` on a clean checkout of the release commit b29c18f with that build, gives **SIGNOFF PASS**: 30 passed, the lock and the run's record included; not applicable: frozen, antenna, rebuilt, levels. The record is `runs/release_1_1.rst`, its figures are in `runs/signoff.csv`, and the trials that led to the flow are in `runs/tree_1_1.rst`.
 
