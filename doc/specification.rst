@@ -332,7 +332,7 @@ Release 1.2 is release 1.1 with the region mask added by a functional ECO. The f
 - The new gates load existing nets, and one of them starts the block's worst setup path: the region buffer's QN and the inverter after it drive the window read select (+9.8 ps at SS in release 1.1). The window flop's select is therefore taken from the buffer on the other branch of that QN net, with an inverter of its own. Taken from the QN net and the inverter, it cost that path 4.1 ps at placement.
 - Flops are placed at their chain neighbour and gates at the mean of the cells that they connect to, then legalized with every other cell locked. Fillers are removed first and put back by the fill stage.
 - Each new endpoint whose hold slack at placement is below 15 ps gets a hold buffer, the smallest that reaches 15 ps and keeps 30 ps of setup. The new nets carry no parasitics at that point, which makes hold read low, and the 15 ps also cover the wire that each clock leaf net gains.
-- The nets whose pins changed lose their wires and are routed again by incremental global route, then detailed route. The release flow's repair, fill and final stages follow on the ECO's folder, so every path is timed again on extracted parasitics, and the hand-off views are written from the result.
+- The nets whose pins changed lose their wires and are routed again by incremental global route, then detailed route. The detailed route runs with the clock tree's non-default rules taken off and puts them back afterwards. Read back from the database, those rules gave the router spacing markers on untouched tree nets all over the die, which it tore up to repair (run ``release_1_2``). The rules double the spacing only, so the tree's wires keep their shapes, but the ECO's new wires keep only the LEF's spacing to them. The release flow's repair, fill and final stages follow on the ECO's folder, so every path is timed again on extracted parasitics, and the hand-off views are written from the result.
 - The ECO's own sign-off configuration keeps ports, pins, pin order, outline, placement and the clock tree frozen against release 1.1 and names every added and removed cell. Its targets are no cell moved, at most 200 cells added, at most 560 nets rerouted (1% of 55,946) and setup and hold slack of at least 5 ps at every corner in both modes.
 
 Targets

@@ -162,6 +162,25 @@ The own checks on the ECO's database (``make eco-own-checks``) all passed:
 
 The reset check watches 17 values in release 1.2, the mask among them, against 16 in release 1.1. The floorplan check's chain lengths may differ by one flop plus the four that the ECO adds.
 
+Release runs
+------------
+
+``signoff run --release`` of each configuration on a clean checkout of the release commit 44caf63, beside the locked files, with the build of this run linked, so that no stage ran again:
+
+.. code-block:: none
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 159 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS goldsinny_nnc_mask: 31 passed; not applicable: antenna, rebuilt, levels
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 276 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS goldsinny_nnc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The record check compares each run's figures with ``runs/signoff.csv`` of the release commit, which holds the rows of both configurations. The two ran side by side, ``goldsinny_nnc_mask`` with eight jobs and ``goldsinny_nnc`` with six.
+
 Before and after
 ----------------
 

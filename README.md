@@ -10,13 +10,13 @@ The picture is the final database of run `release_1_2`, which places every cell 
 
 | release | commit | run | verdict |
 |---|---|---|---|
-| 1.2 | the commit that records run `release_1_2` | `release_1_2` | SIGNOFF PASS in both modes for `goldsinny_nnc_mask`, 29 checks, and for `goldsinny_nnc` rebuilt, 28 checks (lock not applicable in the build clone) |
+| 1.2 | 44caf63 | `release_1_2` | SIGNOFF PASS in both modes for `goldsinny_nnc_mask`, 29 checks, and for `goldsinny_nnc` rebuilt, 28 checks (lock not applicable in the build clone); release runs SIGNOFF PASS, 31 and 30 passed |
 | 1.1 | b29c18f | `release_1_1` | SIGNOFF PASS in both modes, 28 checks (lock not applicable in the build clone); release run SIGNOFF PASS, 30 passed |
 | 1.0 | aa09f1e | `release_1_0` | SIGNOFF PASS in both modes, 29 checks; release run SIGNOFF PASS, 30 passed |
 
 Release 1.2 is release 1.1 with the region mask, CONTROL bit 3, which takes the instance's region out of the trigger at run time: a masked frame's decision keeps its valid bit, crossing number, position, cluster ET, score and latency, and its pass bit is 0. The change comes as an ECO on the routed database of release 1.1, so the frozen RTL and the flow scripts stay as they are and `make` still rebuilds release 1.1. The RTL, model, testbench and case changes are `eco/region_mask.patch`, which `make` applies to a copy under `build/eco/src`. `eco/region_mask.tcl` adds the new flops and gates to release 1.1's final database, places them with every other cell locked and routes the changed nets again by incremental global route, `eco/region_mask_route.tcl` runs the detailed route, and the release flow's repair, fill and final stages then run on the ECO's folder. `make region-mask` builds the ECO through its GDS, `make eco-handoff` its hand-off views, and the ECO has its own sign-off configuration, `signoff/goldsinny_nnc_mask.toml`, with the same limits, a `[frozen]` table against release 1.1 and its own goals.
 
-The run started from a fresh clone of commit 8616362 and an empty build folder. It rebuilt release 1.1 bit for bit (the final DEF and netlist equal those of run `release_1_1`), then built the ECO and signed off both configurations with `make signoff RECORD=1`. Its first ECO detailed route stopped on DRT-1231 after tearing up untouched clock nets, because read back from the database the tree's non-default rules produced markers that the release flow's router and sign-off had not found. The route stage now takes those rules off for the route, and the run went on from the detailed route at commit e028954. The record is `runs/release_1_2.rst`. `signoff/pending` is empty.
+The run started from a fresh clone of commit 8616362 and an empty build folder. It rebuilt release 1.1 bit for bit (the final DEF and netlist equal those of run `release_1_1`), then built the ECO and signed off both configurations with `make signoff RECORD=1`. Its first ECO detailed route stopped on DRT-1231 after tearing up untouched clock nets, because read back from the database the tree's non-default rules produced markers that the release flow's router and sign-off had not found. The route stage now takes those rules off for the route, and the run went on from the detailed route at commit e028954. The release runs, `signoff run --release` of both configurations on a clean checkout of the release commit 44caf63 beside the locked files with that build, give **SIGNOFF PASS**: `goldsinny_nnc_mask` 31 passed, the lock, frozen check and record included (not applicable: antenna, rebuilt, levels), and `goldsinny_nnc` 30 passed (not applicable: frozen, antenna, rebuilt, levels). The record is `runs/release_1_2.rst`. `signoff/pending` is empty.
 
 Targets of the ECO (release 1.2), from its configuration:
 
