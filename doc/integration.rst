@@ -232,7 +232,7 @@ Each reset alone does the following (*Goldsinny-NNC interface*, sections Resets 
      - core
      - AXI side
    * - ``rst_n``
-     - Pipeline, crossing counter and register file cleared (run bit 0). ``dec_result`` is 0 and tower words are ignored.
+     - Pipeline, crossing counter and register file cleared (run bit 0). ``dec_result`` is 0 from the cycle after the first reset cycle, and tower words are ignored.
      - Closes AWREADY, WREADY and ARREADY no later than the edge at which the core enters reset, and answers every accepted, unanswered transfer with SLVERR. Reopens at the first ``axi_clk`` edge after the core has left reset with no access pending.
    * - ``axi_rst_n``
      - Keeps running with its configuration, so the trigger does not stop. An access already started completes, an SRAM write included.

@@ -41,7 +41,7 @@ Ports
      - 1
      - in
      - axi_clk
-     - AXI interface reset, active low, synchronous
+     - AXI interface reset, active low, synchronous; low at one ``axi_clk`` edge is enough
    * - ``tower_frame``
      - 1
      - in
@@ -99,7 +99,7 @@ Frame rules:
 
 - A ``tower_frame`` starts an accepted frame when the run bit is 1. When the run bit is 0 it is ignored, and so are the words that follow.
 - A ``tower_frame`` in frame cycles 1 to 24 of an accepted frame cuts that frame, whatever the run bit. The cut frame gives no decision and sets STATUS bit 1. The ``tower_frame`` then starts a new accepted frame if the run bit is 1.
-- An accepted frame that reaches frame cycle 24 is complete and gives exactly one decision. Clearing the run bit during a frame does not stop it.
+- An accepted frame whose frame cycle 24 carries no ``tower_frame`` is complete and gives exactly one decision. Clearing the run bit during a frame does not stop it.
 - Complete frames may follow each other every 25 cycles or more. The nominal spacing is 27.
 - The run bit, the weight set, the mask and both thresholds are sampled when a frame is accepted. A CONTROL or threshold write that the core performs at edge *A+2* (see below) applies to a ``tower_frame`` sampled at edge *A+2* or later, and not to one sampled at edge *A+1* or earlier.
 
@@ -138,18 +138,18 @@ Both resets are synchronous and active low.
 
 ``rst_n`` is registered twice inside the core. A core cycle is a reset cycle when ``rst_n`` was low two cycles earlier. In a reset cycle the core clears its pipeline, its crossing counter and its register file (run bit 0). ``dec_result`` is registered, so it is 0 from the cycle after the first reset cycle. A decision due in the first reset cycle itself (cycle *r* + 2 when ``rst_n`` falls in cycle *r*) is still shown. A tower word is taken only in a cycle that is neither a reset cycle nor the one before a reset cycle, so after ``rst_n`` rises in cycle *r* the first word that can be taken is on the ports in cycle *r* + 2. SRAM contents are kept.
 
-While the core is in reset, the AXI side closes: it answers every transfer that it has accepted and not yet answered with SLVERR, and keeps AWREADY, WREADY and ARREADY low. It watches the ``rst_n`` port directly, so the ports close no later than the edge at which the core enters reset. They reopen at the first ``axi_clk`` edge that sees ``rst_n`` high, both core reset registers out of reset, and no core access pending. A table or weight write that was answered with SLVERR because of a core reset may or may not have been written to its SRAM.
+While the core is in reset, the AXI side closes. It answers every transfer that it has accepted and not yet answered with SLVERR at the ``axi_clk`` edge at which it closes, and keeps AWREADY, WREADY and ARREADY low. A write of which only the address or only the data was taken before that edge is answered SLVERR, and not performed, at the edge at which its other half is taken. It watches the ``rst_n`` port directly, so the ports close no later than the edge at which the core enters reset. They reopen at the first ``axi_clk`` edge that sees ``rst_n`` high, both core reset registers out of reset, and no core access pending. A table or weight write that was answered with SLVERR because of a core reset may or may not have been written to its SRAM.
 
-``axi_rst_n`` alone clears the AXI side: VALID and READY outputs go low, held transfers are dropped without a response, and the request to the core falls. The core keeps running with its configuration. An access that the core has already started completes there, and its acknowledge is discarded. After ``axi_rst_n`` rises, READY outputs reopen at the first ``axi_clk`` edge at which no core access is pending.
+``axi_rst_n`` alone clears the AXI side: VALID and READY outputs go low, held transfers are dropped without a response, and the request to the core falls. The core keeps running with its configuration. An access that the core has already started completes there, and its acknowledge is discarded. After ``axi_rst_n`` rises, READY outputs reopen at the first ``axi_clk`` edge at which no core access is pending. A dropped access is pending until the edge at which it would have been answered.
 
 AXI4-Lite transfers
 -------------------
 
 AWREADY, WREADY and ARREADY are registered. Each is high while its channel holds no transfer and the interface is open. A channel is freed when the response of its transfer is accepted (B for AW and W, R for AR). So at most one write and one read are held, and a master that waits for READY before raising VALID sees no lost transfer.
 
-One access at a time goes to the core. When the request path is free, a held write with both AW and W is sent first. Otherwise a held read is sent. A write and a read accepted on the same edge, or held together, are performed in that order, so a read of the address just written returns the new value.
+One access at a time goes to the core. When the request path is free, a held write with both AW and W is sent first. Otherwise a held read is sent. A write and a read accepted on the same edge, or held together, are performed in that order, so a read of the address just written returns the new value. A write counts as held from the edge after its last handshake.
 
-A transfer is sent at the first ``axi_clk`` edge after the one at which its last address or data handshake completed, or later if the request path is still busy with the previous access. The access timing, with *A* the ``axi_clk`` edge at which the transfer is sent:
+A transfer is sent at the first ``axi_clk`` edge after the one at which its last address or data handshake completed, or later if the request path is still busy with the previous access. The path is free again two ``clk`` edges after the previous response is shown. The access timing, with *A* the ``axi_clk`` edge at which the transfer is sent:
 
 .. list-table::
    :header-rows: 1
@@ -162,13 +162,13 @@ A transfer is sent at the first ``axi_clk`` edge after the one at which its last
    * - A+1
      - core takes the request
    * - A+2
-     - register read or write performed, run and idle checks made, CONTROL, threshold and STATUS writes take effect
+     - register read or write performed; reads and the run and idle checks take the values held before this edge; CONTROL, threshold and STATUS writes take effect
    * - A+3
      - SRAM access of a permitted table or weight access
    * - A+4
-     - response of a register access on B or R; SRAM read data captured
+     - response on B or R of a register access, of a refused table or weight access and of an undecoded address; SRAM read data captured
    * - A+6
-     - response of a table or weight access on B or R
+     - response on B or R of a permitted table or weight access, staging writes included
 
 So a register access accepted at edge *T* with a free request path has *A* = *T* + 2 and its response at *T* + 6. Consecutive accesses are sent at least six ``clk`` edges apart.
 
@@ -177,7 +177,7 @@ Responses are OKAY (0), SLVERR (2) and DECERR (3). RDATA is 0 with an error. BRE
 Registers
 ---------
 
-Addresses are byte addresses. Bits 1:0 of an address are ignored. Registers honour WSTRB byte by byte, and a write with no strobe bit set changes nothing and answers OKAY.
+Addresses are byte addresses. Bits 1:0 of an address are ignored. Registers honour WSTRB byte by byte. A write with no strobe bit set changes nothing and answers OKAY, unless a row of Outcomes where requests meet refuses it. Those refusals hold whatever the strobes.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +210,7 @@ Addresses are byte addresses. Bits 1:0 of an address are ignored. Registers hono
 
 Unused register bits read 0. H is 8 in this design, so neuron registers exist at 0x0100 to 0x011C. Every other address answers DECERR and has no effect.
 
-Busy is 1 from the edge at which a frame is accepted until its decision has been shown, and while any other accepted frame is in flight. Idle means busy is 0.
+Busy is 1 in cycles *F* + 1 to *D* of every accepted frame, where *F* is the edge that samples its ``tower_frame`` and *D* is the cycle in which its decision is shown, or to *C* for a frame cut by a ``tower_frame`` sampled at edge *C*. Idle means busy is 0.
 
 A weight word is 256 bits. A write of slice q below 7 goes into slice q of a staging register, whatever s and w are. A write of slice 7 writes slice 7 with staging slices 0 to 6 into word w of SRAM s. The staging register is not reset, so a word is written as slices 0 to 7 in order. A read of slice q returns bits 32q+31:32q of word w of SRAM s. In word 16 x set + k, weight W[i][8k + j] of row i and column j sits in SRAM j/4 at bits 32i + 8(j mod 4) + 7 down to 32i + 8(j mod 4), so slice i of a word holds row i.
 
