@@ -344,11 +344,73 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	$(call gds_commands,$(FLOW_DIR))
 
 # ==========================================================================
+# SCAN ENABLE HOLD ECO
+# ==========================================================================
+# Mode shift times scan_en from its port to every scan enable. On release
+# 1.1's final database a few scan enables next to the port's input buffer
+# miss hold, and this ECO puts hold buffers in front of them, with every
+# other cell where it was. Its final database is the one that
+# signoff/goldsinny_nnc.toml signs off and the start of the region mask ECO.
+SCAN_EN_DIR := build/scan_en
+
+# $(call folder_stage,DIR,SCRIPT,LOG)
+define folder_stage
+@mkdir -p $(1)/logs $(1)/reports
+$(TIME) -o $(1)/logs/$(3).time env FLOW_DIR=$(1) ECO_DIR=$(1) THREADS=$(THREADS) \
+	openroad -no_init -no_splash -exit -threads $(THREADS) $(2) > $(1)/logs/$(3).log 2>&1 \
+	|| { tail -20 $(1)/logs/$(3).log; exit 1; }
+@cat $(1)/logs/$(3).time
+endef
+
+.PHONY: scan-en-hold
+scan-en-hold: $(SCAN_EN_DIR)/6_final.gds
+
+$(SCAN_EN_DIR)/stamps/5_1_grt: $(FLOW_DIR)/6_final.odb eco/scan_en_hold.tcl $(BACKEND_TCL) flow/shift.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/scan/*)
+
+$(SCAN_EN_DIR)/5_1_grt.odb: $(SCAN_EN_DIR)/stamps/5_1_grt
+	@mkdir -p $(SCAN_EN_DIR)/logs
+	$(TIME) -o $(SCAN_EN_DIR)/logs/5_1_grt.time env FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(SCAN_EN_DIR) THREADS=$(THREADS) \
+		openroad -no_init -no_splash -exit -threads $(THREADS) eco/scan_en_hold.tcl > $(SCAN_EN_DIR)/logs/5_1_grt.log 2>&1 \
+		|| { tail -20 $(SCAN_EN_DIR)/logs/5_1_grt.log; exit 1; }
+	@cat $(SCAN_EN_DIR)/logs/5_1_grt.time
+	@grep '^ECO: .* cells added' $(SCAN_EN_DIR)/logs/5_1_grt.log | tail -1
+
+# The region mask ECO's route stage, then the release flow's repair, fill and
+# final stages on this folder
+$(SCAN_EN_DIR)/stamps/5_2_drt: $(SCAN_EN_DIR)/5_1_grt.odb eco/region_mask_route.tcl $(FLOW_TCL) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SCAN_EN_DIR)/eco_changes.tsv)
+
+$(SCAN_EN_DIR)/5_2_drt.odb: $(SCAN_EN_DIR)/stamps/5_2_drt
+	$(call folder_stage,$(SCAN_EN_DIR),eco/region_mask_route.tcl,5_2_drt)
+
+$(SCAN_EN_DIR)/stamps/5_3_eco: $(SCAN_EN_DIR)/5_2_drt.odb flow/eco.tcl flow/extract.tcl $(BACKEND_TCL) $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(SCAN_EN_DIR)/5_3_eco.odb: $(SCAN_EN_DIR)/stamps/5_3_eco
+	$(call folder_stage,$(SCAN_EN_DIR),flow/eco.tcl,5_3_eco)
+
+$(SCAN_EN_DIR)/stamps/6_1_fill: $(SCAN_EN_DIR)/5_3_eco.odb flow/fill.tcl $(FLOW_TCL) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(SCAN_EN_DIR)/6_1_fill.odb: $(SCAN_EN_DIR)/stamps/6_1_fill
+	$(call folder_stage,$(SCAN_EN_DIR),flow/fill.tcl,6_1_fill)
+
+$(SCAN_EN_DIR)/stamps/6_final: $(SCAN_EN_DIR)/6_1_fill.odb flow/final.tcl $(BACKEND_TCL) $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(SCAN_EN_DIR)/6_final.odb: $(SCAN_EN_DIR)/stamps/6_final
+	$(call folder_stage,$(SCAN_EN_DIR),flow/final.tcl,6_final)
+
+$(SCAN_EN_DIR)/6_final.gds: $(SCAN_EN_DIR)/6_final.odb
+	$(call gds_commands,$(SCAN_EN_DIR))
+
+# ==========================================================================
 # HAND-OFF VIEWS
 # ==========================================================================
-# GDS, abstract LEF with the M7 stripes open, netlist, SPEF and Liberty at SS
-# and FF, and the SDC of each mode. Each Liberty view is written in a session
-# that holds its own corner only.
+# GDS, abstract LEF with the M7 stripes open, netlist, SPEF, Liberty of each
+# mode at SS and FF, and the SDC of each mode. Each Liberty view is written in
+# a session that holds its own corner only.
 
 HANDOFF_DIR := build/handoff
 
@@ -361,11 +423,11 @@ cp $(1)/6_final.spef $(2)/goldsinny_nnc_ss.spef
 cp $(1)/6_final.spef $(2)/goldsinny_nnc_ff.spef
 env FLOW_DIR=$(1) THREADS=4 HANDOFF_DIR=$(2) openroad -no_init -no_splash -exit -threads 4 flow/abstract.tcl \
 	> $(1)/logs/handoff_abstract.log 2>&1 || { tail -20 $(1)/logs/handoff_abstract.log; exit 1; }
-for corner in slow fast; do \
-	CORNER=$$corner FLOW_DIR=$(1) THREADS=4 HANDOFF_DIR=$(2) openroad -no_init -no_splash -exit -threads 4 \
-		flow/timing_model.tcl > $(1)/logs/handoff_$$corner.log 2>&1 \
-		|| { tail -20 $(1)/logs/handoff_$$corner.log; exit 1; }; \
-done
+for mode in func shift; do for corner in slow fast; do \
+	MODE=$$mode CORNER=$$corner FLOW_DIR=$(1) THREADS=4 HANDOFF_DIR=$(2) openroad -no_init -no_splash -exit -threads 4 \
+		flow/timing_model.tcl > $(1)/logs/handoff_$${mode}_$$corner.log 2>&1 \
+		|| { tail -20 $(1)/logs/handoff_$${mode}_$$corner.log; exit 1; }; \
+done; done
 for mode in func shift; do \
 	MODE=$$mode FLOW_DIR=$(1) THREADS=4 HANDOFF_DIR=$(2) openroad -no_init -no_splash -exit -threads 4 \
 		flow/mode_sdc.tcl > $(1)/logs/handoff_$$mode.log 2>&1 \
@@ -374,12 +436,12 @@ done
 ls -l $(2)
 endef
 
-$(FLOW_DIR)/stamps/handoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds flow/abstract.tcl \
+$(SCAN_EN_DIR)/stamps/handoff: $(SCAN_EN_DIR)/6_final.odb $(SCAN_EN_DIR)/6_final.gds flow/abstract.tcl \
 		flow/cut_lef_stripes.py flow/timing_model.tcl flow/mode_sdc.tcl $(BACKEND_TCL) $(FUNC_SDC) flow/shift.sdc FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(HANDOFF_DIR)/goldsinny_nnc.lef: $(FLOW_DIR)/stamps/handoff
-	$(call handoff_commands,$(FLOW_DIR),$(HANDOFF_DIR))
+$(HANDOFF_DIR)/goldsinny_nnc.lef: $(SCAN_EN_DIR)/stamps/handoff
+	$(call handoff_commands,$(SCAN_EN_DIR),$(HANDOFF_DIR))
 
 handoff: $(HANDOFF_DIR)/goldsinny_nnc.lef
 
@@ -398,7 +460,7 @@ signoff: handoff eco-handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > build/signoff.log 2>&1; echo $$? > build/signoff.status
 	tail -40 build/signoff.log
 	$(MAKE) --no-print-directory power-split
-	$(MAKE) -k own-checks HANDOFF_DIR=$(HANDOFF_DIR); echo $$? > build/own_checks.status
+	$(MAKE) -k own-checks OWN_ODB=$(SCAN_EN_DIR)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR); echo $$? > build/own_checks.status
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) > build/signoff_mask.log 2>&1; echo $$? > build/signoff_mask.status
 	tail -40 build/signoff_mask.log
 	python3 scripts/power_split.py build/signoff/goldsinny_nnc_mask
@@ -412,7 +474,8 @@ signoff: handoff eco-handoff
 # ==========================================================================
 # Release 1.1's database above stays as it is. The ECO applies its patch to a
 # copy of the sources, synthesizes the patched RTL with the release flow's
-# settings, and changes the final database of release 1.1 by script. The
+# settings, and changes by script the final database of the scan enable hold
+# ECO, which is release 1.1 with its hold buffers. The
 # back-end stages after the route (ECO repair, fill, final, GDS) and the
 # hand-off views then run on the ECO's folder.
 ECO_DIR       := build/eco
@@ -424,8 +487,8 @@ ECO_SOURCES   := $(RTL_FILES) $(sort $(wildcard tb/*.sv)) $(sort $(wildcard mode
 	$(sort $(wildcard tests/cases/*)) design.json $(ECO_PATCH)
 ECO_OPENROAD   = env FLOW_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS)
 
-# Base parasitics: sign-off's own extraction of release 1.1, in a run of its
-# own folder
+# Base parasitics: sign-off's own extraction of the scan enable hold ECO's
+# database, in a run of its own folder
 BASE_PARASITICS := $(ECO_DIR)/base_signoff/parasitics
 
 # $(call eco_stage,SCRIPT,LOG)
@@ -480,8 +543,8 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/stamps/1_synth
 	cp $(ECO_ORFS_WORK)/results/asap7/goldsinny_nnc/eco/1_2_yosys.v $@
 
 # Sign-off's extraction of the base database
-$(ECO_DIR)/stamps/base_parasitics: $(FLOW_DIR)/6_final.odb FORCE
-	$(call stamp,$(FLOW_DIR)/6_final.odb)
+$(ECO_DIR)/stamps/base_parasitics: $(SCAN_EN_DIR)/6_final.odb FORCE
+	$(call stamp,$(SCAN_EN_DIR)/6_final.odb)
 
 $(BASE_PARASITICS)/SS.spef: $(ECO_DIR)/stamps/base_parasitics
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out $(ECO_DIR)/base_signoff \
@@ -491,13 +554,13 @@ $(BASE_PARASITICS)/SS.spef: $(ECO_DIR)/stamps/base_parasitics
 
 # The ECO on the routed database: new cells, their placement and the global
 # route of the nets whose pins changed
-$(ECO_DIR)/stamps/5_1_grt: $(FLOW_DIR)/6_final.odb $(BASE_PARASITICS)/SS.spef $(ECO_DIR)/1_synth.v \
+$(ECO_DIR)/stamps/5_1_grt: $(SCAN_EN_DIR)/6_final.odb $(BASE_PARASITICS)/SS.spef $(ECO_DIR)/1_synth.v \
 		eco/region_mask.tcl $(BACKEND_TCL) $(FUNC_SDC) FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(BASE_PARASITICS)/FF.spef $(FLOW_DIR)/scan/*)
+	$(call stamp,$(filter-out FORCE,$^) $(BASE_PARASITICS)/FF.spef $(SCAN_EN_DIR)/scan/*)
 
 $(ECO_DIR)/5_1_grt.odb: $(ECO_DIR)/stamps/5_1_grt
 	@mkdir -p $(ECO_DIR)/logs
-	$(TIME) -o $(ECO_DIR)/logs/5_1_grt.time env FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) \
+	$(TIME) -o $(ECO_DIR)/logs/5_1_grt.time env FLOW_DIR=$(SCAN_EN_DIR) ECO_DIR=$(ECO_DIR) \
 		BASE_PARASITICS=$(BASE_PARASITICS) THREADS=$(THREADS) \
 		openroad -no_init -no_splash -exit -threads $(THREADS) eco/region_mask.tcl > $(ECO_DIR)/logs/5_1_grt.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/logs/5_1_grt.log; exit 1; }

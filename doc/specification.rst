@@ -33,7 +33,7 @@ The chip must deliver ``clk`` and ``axi_clk`` to the block's pins within 25 ps o
 Two timing modes are signed off:
 
 - ``func``: ``clk`` at 0.924 ns, ``axi_clk`` at 1.848 ns, ``scan_en`` held at 0. At-speed capture is covered here.
-- ``shift``: both clocks at 10 ns (100 MHz), ``scan_en`` held at 1.
+- ``shift``: both clocks at 10 ns (100 MHz), ``scan_en`` left free. Its paths to the scan enable of every flop and the test enable of every clock gate are timed, and so is every flop's scan and functional input.
 
 Port budgets, drivers and loads
 -------------------------------
@@ -73,7 +73,12 @@ Port delays count from the mean clock arrival at the block's registers. The requ
      - 924 ps
      -
      - half an ``axi_clk`` cycle
-   * - ``scan_*``
+   * - ``scan_en``
+     - ``clk``
+     - 5 ns in ``shift``; none in ``func``, where it is held at 0 and times nothing
+     -
+     - half a shift cycle
+   * - ``scan_in``, ``scan_out``
      - ``clk``, chain 7 ``axi_clk``
      - 462 ps (5 ns in ``shift``)
      - 462 ps (5 ns in ``shift``)

@@ -6,8 +6,8 @@ set parasitics_dir $::env(BASE_PARASITICS)
 file mkdir $eco_dir/reports $eco_dir/scan
 
 # BASE DATABASE
-# Release 1.1 as signed off, timed with the parasitics that sign-off
-# extracted from it.
+# Release 1.1 with the scan enable hold ECO, as signed off, timed with the
+# parasitics that sign-off extracted from it.
 load_corners $flow_dir/6_final.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -21,7 +21,7 @@ read_parasitics
 set ::clock_tree_built 1
 read_constraints flow/func.sdc
 read_parasitics
-report_corners "Release 1.1"
+report_corners "Base"
 
 # FILLERS AND INCREMENTAL ROUTE
 # The fillers go before any edit and come back in the fill stage. The global

@@ -14,10 +14,9 @@ set_clock_uncertainty -from axi_clk -to clk -setup 53
 set_clock_uncertainty -from axi_clk -to clk -hold 33
 
 # MODE
-# Shift mode holds scan_en high, so every flop takes SI and every clock gate
-# is open. The flow's own timer passes no edge through a gate whose test
-# enable is held at 1, which leaves the gated flops to the sign-off run.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that it is timed with its 5 ns budget to the SE
+# pin of every flop and the test enable of every clock gate. Held at 1 it
+# would be a constant with no timed path. SI and D are then both timed.
 
 # DRIVERS AND LOADS
 # Every input, the clocks included, sees a BUFx4 as the chip's driver. The

@@ -5,10 +5,12 @@ design = "design.json"
 # time-out.
 patience = 2
 
+# Release 1.1 with the scan enable hold ECO (eco/scan_en_hold.tcl) on its
+# final database.
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/scan_en/6_final.odb"
+gds = "build/scan_en/6_final.gds"
 
 # MODES
 [[mode]]
@@ -86,6 +88,14 @@ reason = "scan flops and their chains are inserted after synthesis; scan_out is 
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# FROZEN
+# Release 1.1's final database. The ECO adds hold buffers on the scan enable
+# tree and keeps every port, pin, placed cell and the clock tree.
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "scan_en is timed in mode shift, and the scan enables next to its input buffer need hold buffers (specification, Port budgets, drivers and loads); no cell is moved or removed"
 
 # FAULTS
 # The project's own checks, each failed once. A fault's build writes a damaged

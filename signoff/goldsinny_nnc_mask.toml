@@ -5,9 +5,9 @@ design = "build/eco/src/design.json"
 # time-out.
 patience = 2
 
-# Release 1.2: the region mask, added by ECO to the final database of
-# release 1.1 (eco/region_mask.tcl). The sources are the patched copy that
-# make builds from eco/region_mask.patch.
+# Release 1.2: the region mask, added by ECO (eco/region_mask.tcl) to the
+# final database of release 1.1 with the scan enable hold ECO. The sources
+# are the patched copy that make builds from eco/region_mask.patch.
 [files]
 synth = "build/eco/1_synth.v"
 odb = "build/eco/6_final.odb"
@@ -91,11 +91,11 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # FROZEN
-# Release 1.1 as signed off. The ECO keeps its ports, pins and their order,
-# the outline, every placed cell and the clock tree. The new flops are new
-# sinks of the tree.
+# Release 1.1 with the scan enable hold ECO, as signed off. The ECO keeps its
+# ports, pins and their order, the outline, every placed cell and the clock
+# tree. The new flops are new sinks of the tree.
 [frozen]
-start = "build/flow/6_final.odb"
+start = "build/scan_en/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_config_regs/mask$_SDFFE_PP0P_",
