@@ -405,6 +405,20 @@ $(SCAN_EN_DIR)/6_final.odb: $(SCAN_EN_DIR)/stamps/6_final
 $(SCAN_EN_DIR)/6_final.gds: $(SCAN_EN_DIR)/6_final.odb
 	$(call gds_commands,$(SCAN_EN_DIR))
 
+# Paths from scan_en by endpoint kind, at SS and FF, one corner a session:
+# SCAN_EN_DB names the final folder, SCAN_EN_SDC the constraints.
+SCAN_EN_DB  ?= $(SCAN_EN_DIR)
+SCAN_EN_SDC ?= flow/shift.sdc
+.PHONY: scan-en-paths
+scan-en-paths:
+	@mkdir -p build/reports
+	for corner in slow fast; do \
+		CORNER=$$corner ODB=$(SCAN_EN_DB)/6_final.odb SPEF=$(SCAN_EN_DB)/6_final.spef SDC=$(SCAN_EN_SDC) \
+		FLOW_DIR=$(SCAN_EN_DB) THREADS=4 openroad -no_init -no_splash -exit -threads 4 scripts/scan_en_paths.tcl \
+		> build/reports/scan_en_paths_$$corner.log 2>&1 || { tail -20 build/reports/scan_en_paths_$$corner.log; exit 1; }; \
+		grep -A3 '^scan_en ' build/reports/scan_en_paths_$$corner.log; \
+	done
+
 # ==========================================================================
 # HAND-OFF VIEWS
 # ==========================================================================
