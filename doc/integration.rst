@@ -3,7 +3,7 @@ Goldsinny-NNC integration notes
 
 The trigger ASIC's top level places 24 instances of ``goldsinny_nnc``, one per calorimeter region. Each instance is a hard block of 199.692 x 133.920 um on ASAP7 with its own clock trees, power grid and scan chains, and it takes its towers on the west edge and sends its decision from the east edge. The ports and registers are defined in *Goldsinny-NNC interface*.
 
-Measured figures are those of run ``release_1_1``, the release 1.1 build (commit d8941ff), unless the section Release 1.2 gives another, and each is given once, in the section it belongs to. The outline, pins, M7 openings and supply pins are the same as in release 1.0. Figures that rest on the typical-only SRAM views are marked as estimates.
+Measured figures are those of run ``release_1_1``, the release 1.1 build (commit d8941ff), unless the sections Release 1.2 or Release 1.3 give another, and each is given once, in the section it belongs to. The outline, pins, M7 openings and supply pins are the same as in release 1.0. Figures that rest on the typical-only SRAM views are marked as estimates.
 
 Release 1.2
 -----------
@@ -32,6 +32,15 @@ Release 1.2 adds the region mask, CONTROL bit 3 (*Goldsinny-NNC interface*, sect
 - Timing at the ports is that of release 1.1 within a fraction of a picosecond. Read as the top reads them, the views of release 1.2 give the tower inputs +265.7 ps of setup at SS and +72.2 ps of hold at FF, the decision output +233.3 and +113.8 ps, the AXI inputs +657.3 and +53.1 ps and the AXI outputs +791.2 and +62.6 ps, and a ``clk`` insertion from 243.0 ps at SS to 220.0 ps at FF at its ends (run record ``release_1_2``). Inside the block, sign-off gives setup +10.3 ps at SS and hold +6.5 ps at FF, in both modes.
 - Power and IR drop are those of release 1.1 to the stated digits (68.13 mW at TT on the workload, 1.73% on VDD and 2.35% on VSS), both estimates.
 - All hand-off views of release 1.2 come from the ECO's final database and are written by ``make eco-handoff`` to ``build/eco/handoff``, with the same names, contents and omissions as those of release 1.1 (section Hand-off views).
+
+Release 1.3
+-----------
+
+Release 1.3 times ``scan_en`` in mode ``shift`` (section Scan), where releases 1.0 to 1.2 held it at 1 and timed no path from it, and adds three hold buffers to its tree by an ECO on the routed database of release 1.1 (run ``release_1_3``). The region mask ECO of release 1.2 starts from that database. For the top:
+
+- Outline, pins and their order, M7 openings, supply pins, LEF and scan chains are unchanged, and no cell moved. The hold buffers (one HB3 and two HB1) sit near the north edge, for 55,006 standard cells without the region mask and 55,028 with it.
+- The SDC of mode ``shift`` leaves ``scan_en`` free, and the views gain ``goldsinny_nnc_shift_ss.lib`` and ``goldsinny_nnc_shift_ff.lib``, whose ``scan_en`` pin has setup and hold arcs against ``clk`` and ``axi_clk`` (section Hand-off views). The top can time the scan enable tree's source with them.
+- Inside the block, sign-off gives setup +9.9 ps at SS and hold +6.4 ps at FF without the region mask, and +10.3 and +6.6 ps with it, in both modes. Power and IR drop are those of release 1.2 to the stated digits.
 
 Placement
 ---------
@@ -264,7 +273,7 @@ Every output comes straight from a register. The input budgets refer to a regist
 Hold margin
 -----------
 
-The block's ECO leaves at least 6 ps of hold slack at SS and FF on its own extraction, so that flat timing at the top, which can read hold inside a block a few picoseconds worse than the block alone, keeps some margin. Run ``release_1_1`` signed off with hold slack of +6.4 ps at FF, +16.5 ps at TT and +27.7 ps at SS, the same in both modes.
+The block's ECO leaves at least 6 ps of hold slack at SS and FF on its own extraction, so that flat timing at the top, which can read hold inside a block a few picoseconds worse than the block alone, keeps some margin. Run ``release_1_3`` signed off release 1.1 with the scan enable hold ECO with hold slack of +6.4 ps at FF, +16.5 ps at TT and +27.5 ps at SS, the same in both modes, and with the region mask +6.6, +16.5 and +27.5 ps in ``func`` and +6.6, +16.5 and +25.9 ps in ``shift``.
 
 Power
 -----
@@ -351,12 +360,12 @@ The chains are ordered by clock branch: the flops behind one clock gate, or on t
 
 The figures are those of run ``release_1_1``, whose scan shift simulation of the final netlist saw each pattern at its ``scan_out`` after exactly this number of shifts. The scan stitch stage writes the flop order of each chain to ``build/flow/scan/chain_N.txt`` and its runs and latches to ``build/flow/scan/plan.tsv``. Neither is among the hand-off views.
 
-Mode ``shift`` times both clocks at 10 ns (100 MHz) and in phase, with ``scan_en`` held at 1 and 5 ns budgets on the scan ports, and the shift simulation drives the clocks the same way. In run ``release_1_1`` the worst shift setup slack is +4.667 ns at SS, +4.749 ns at TT and +4.800 ns at FF. Hold in shift is given under Hold margin. ``scan_en`` is timed only in mode ``shift``, against the 10 ns clock, so the tester must give it a full shift cycle to settle before the first capture pulse. Capture at speed is covered by mode ``func``.
+Mode ``shift`` times both clocks at 10 ns (100 MHz) and in phase, with 5 ns budgets on the scan ports, and the shift simulation drives the clocks the same way. ``scan_en`` is free in this mode, so its paths to the SE pins of all flops and the test enables of the 112 clock gates are timed, and so are the flops' scan and functional inputs. Its input delay of 5 ns at most and 0 at least, against ``clk`` and counted like every budget from the mean clock arrival at the registers, means that ``scan_en`` must settle at the port within 5 ns after a clock edge and may change from that edge on, and the next edge, 10 ns later, then takes the new value at every flop and clock gate. So the tester can switch between shift and capture from one 10 ns cycle to the next. In mode ``func`` ``scan_en`` is held at 0 and not timed. Capture at speed is covered by mode ``func``. In run ``release_1_3`` the worst shift setup slack is +4.178 ns at SS, +4.398 ns at TT and +4.511 ns at FF, on the paths from ``scan_en`` to the test enables and scan enables. Hold from ``scan_en`` is at least +27.8 ps at SS and +15.5 ps at FF on the flow's extraction (``make scan-en-paths``), and sign-off's worst shift hold with the region mask is a ``scan_en`` path at SS (+25.9 ps). Hold in shift is given under Hold margin.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views to ``build/handoff`` from the final database. The Liberty views are written in one session for each corner, from a copy of the functional constraints that leaves the clock ports without a driving cell.
+``make handoff`` writes the views to ``build/handoff`` from the final database of the scan enable hold ECO (``build/scan_en``). The Liberty views are written in one session for each corner and mode, from a copy of that mode's constraints that leaves the clock ports without a driving cell.
 
 .. list-table::
    :header-rows: 1
@@ -386,12 +395,17 @@ Hand-off views
      - SS (0.63 V, 100 C), ``func``
      - timing model with input setup and hold, clock-to-output at the outputs and the clock tree insertion of both clocks
      - ``flow/timing_model.tcl`` (``write_timing_model``)
-     - paths between ``clk`` and ``axi_clk`` inside the block, mode ``shift`` (``scan_en`` has no arcs), power
+     - paths between ``clk`` and ``axi_clk`` inside the block, ``scan_en``, which is a constant in this mode, power
    * - ``goldsinny_nnc_ff.lib``
      - FF (0.77 V, 0 C), ``func``
      - as the SS view
      - as the SS view
      - as the SS view
+   * - ``goldsinny_nnc_shift_ss.lib``, ``goldsinny_nnc_shift_ff.lib``
+     - SS, FF, ``shift``
+     - as the ``func`` views, from the ``shift`` constraints, with setup and hold arcs of ``scan_en`` against ``clk`` and ``axi_clk``
+     - ``flow/timing_model.tcl``
+     - paths between ``clk`` and ``axi_clk`` inside the block, power
    * - ``goldsinny_nnc_ss.spef``, ``goldsinny_nnc_ff.spef``
      - SS, FF
      - parasitics of the routed block

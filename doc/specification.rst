@@ -332,13 +332,22 @@ Region mask ECO
 Release 1.2 is release 1.1 with the region mask added by a functional ECO. The frozen RTL and the flow stay as they are, so ``make`` still builds the database of release 1.1, and the change is one scripted stage on that database (``eco/region_mask.tcl``). The RTL, model, testbench and case changes are the patch ``eco/region_mask.patch``, which ``make`` applies to a copy under ``build/eco/src``.
 
 - The patched RTL is synthesized with the settings of the release flow. That netlist is the reference of the equivalence proof.
-- The stage reads the final database of release 1.1 with the parasitics that sign-off extracted from it. It adds the four flops of the table above and the gates that feed them, by hand and not by copying whole cones. The mask register's next state reuses the run bit's write enable and reset in the run bit's form (AO21 and NOR3). The context flops take the mask through an inverter, the window flop selects between them with the region buffer (AOI22), an OR gate adds the CONTROL decode, no SRAM read and the mask into the read data of bit 3, and an AND gate takes the window mask's QN into the pass flop. The flops are SDFH scan flops, as every other flop, and keep the RTL's register names.
+- The stage reads the final database of the scan enable hold ECO below (release 1.1's in release 1.2) with the parasitics that sign-off extracted from it. It adds the four flops of the table above and the gates that feed them, by hand and not by copying whole cones. The mask register's next state reuses the run bit's write enable and reset in the run bit's form (AO21 and NOR3). The context flops take the mask through an inverter, the window flop selects between them with the region buffer (AOI22), an OR gate adds the CONTROL decode, no SRAM read and the mask into the read data of bit 3, and an AND gate takes the window mask's QN into the pass flop. The flops are SDFH scan flops, as every other flop, and keep the RTL's register names.
 - Each new flop takes its clock from the leaf net that clocks its register group (the run bit, the context and the window context), so the tree keeps its cells, places and sinks and no branch changes. Each new flop is linked into the scan chain that already holds its branch, next to its nearest flop of that branch, so the chain crosses no new branch and needs no new lock-up latch.
 - The new gates load existing nets, and one of them starts the block's worst setup path: the region buffer's QN and the inverter after it drive the window read select (+9.8 ps at SS in release 1.1). The window flop's select is therefore taken from the buffer on the other branch of that QN net, with an inverter of its own. Taken from the QN net and the inverter, it cost that path 4.1 ps at placement.
 - Flops are placed at their chain neighbour and gates at the mean of the cells that they connect to, then legalized with every other cell locked. Fillers are removed first and put back by the fill stage.
 - Each new endpoint whose hold slack at placement is below 15 ps gets a hold buffer, the smallest that reaches 15 ps and keeps 30 ps of setup. The new nets carry no parasitics at that point, which makes hold read low, and the 15 ps also cover the wire that each clock leaf net gains.
 - The nets whose pins changed lose their wires and are routed again by incremental global route, then detailed route. The detailed route runs with the clock tree's non-default rules taken off and puts them back afterwards. Read back from the database, those rules gave the router spacing markers on untouched tree nets all over the die, which it tore up to repair (run ``release_1_2``). The rules double the spacing only, so the tree's wires keep their shapes, but the ECO's new wires keep only the LEF's spacing to them. The release flow's repair, fill and final stages follow on the ECO's folder, so every path is timed again on extracted parasitics, and the hand-off views are written from the result.
-- The ECO's own sign-off configuration keeps ports, pins, pin order, outline, placement and the clock tree frozen against release 1.1 and names every added and removed cell. Its targets are no cell moved, at most 200 cells added, at most 560 nets rerouted (1% of 55,946) and setup and hold slack of at least 5 ps at every corner in both modes.
+- The ECO's own sign-off configuration keeps ports, pins, pin order, outline, placement and the clock tree frozen against its start and names every added and removed cell. Its targets are no cell moved, at most 200 cells added, at most 560 nets rerouted (1% of 55,946) and setup and hold slack of at least 5 ps at every corner in both modes.
+
+Scan enable hold ECO
+--------------------
+
+``scan_en`` is timed in mode ``shift`` from release 1.3 on. Its minimum input delay of 0 counts from the mean clock arrival, and its input buffer beside the north pins drives a few scan enables directly, whose flops can be clocked some 55 ps after that mean. On release 1.1's routed database one of them missed hold by 15.4 ps at SS. An RVT swap of the input buffer gives 3 ps at FF, too little, so a scripted stage on that database (``eco/scan_en_hold.tcl``) adds delay cells:
+
+- For each net of the scan enable tree with scan enables below 15 ps of hold at SS or FF, one HB delay cell goes in front of those loads, the smallest that lifts them all to 15 ps, at their centroid. Setup from ``scan_en`` has over 4 ns to spare.
+- The cells are legalized with every other cell locked, and their nets are routed again as in the region mask ECO, whose route stage, and the release flow's repair, fill and final stages, follow in ``build/scan_en``.
+- ``signoff/goldsinny_nnc.toml`` signs off the result, with ports, pins, pin order, outline, placement and clock tree frozen against release 1.1, and the region mask ECO starts from it.
 
 Targets
 -------
