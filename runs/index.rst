@@ -207,7 +207,7 @@ Each run that decided something has a record beside this table. Timing is at the
      - 59,085 placed (55,025 without taps)
      - 54.47%
    * - :doc:`release_1_3`
-     - 566dbae (release 1.1 rebuilt), bcd095c (the scan enable hold ECO and the region mask ECO on it)
+     - 566dbae (release 1.1 rebuilt), bcd095c (the scan enable hold ECO and the region mask ECO on it), release commit 251ab95
      - release 1.3: ``scan_en`` timed in mode ``shift``; release 1.1 rebuilt on a new machine from an empty build folder, identical to ``release_1_1``; one scan enable missed hold by 15.4 ps at SS, and the scan enable hold ECO added 3 hold buffers, none moved; the region mask ECO on that database (22 cells added, 65 nets rerouted by sign-off's count); both configurations signed off: SIGNOFF PASS
      - +9.9, +10.3 with the mask (sign-off)
      - 0

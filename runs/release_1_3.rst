@@ -203,6 +203,25 @@ Hand-off views
 
 ``make handoff`` and ``make eco-handoff`` wrote the views of both final databases, each with four Liberty views. In ``goldsinny_nnc_shift_ss.lib`` and ``_ff.lib`` the ``scan_en`` pin has ``setup_rising`` and ``hold_rising`` arcs against ``clk`` and ``axi_clk``. In the ``func`` views it has none, and ``scan_in`` and ``scan_out`` have their arcs in both.
 
+Release runs
+------------
+
+``signoff run --release`` of each configuration on a clean checkout of the release commit 251ab95, beside the locked files, with the build of this run linked, side by side with eight and six jobs:
+
+.. code-block:: none
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 253 s
+    PASS  faults       2 of 2 items passed, 157 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS goldsinny_nnc_mask: 31 passed; not applicable: antenna, rebuilt, levels
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 222 s
+    PASS  faults       10 of 10 items passed, 280 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS goldsinny_nnc: 31 passed; not applicable: antenna, rebuilt, levels
+
 CI
 --
 

@@ -10,12 +10,12 @@ The picture is the final database of `goldsinny_nnc_mask` in run `release_1_3`, 
 
 | release | commit | run | verdict |
 |---|---|---|---|
-| 1.3 | the commit that adds `runs/release_1_3.rst` | `release_1_3` | SIGNOFF PASS in both modes for `goldsinny_nnc` (release 1.1 with the scan enable hold ECO) and for `goldsinny_nnc_mask` (release 1.2 on it), 30 checks each (lock and frozen included, record not applicable with `--record`); release runs on that commit to follow |
+| 1.3 | 251ab95 | `release_1_3` | SIGNOFF PASS in both modes for `goldsinny_nnc` (release 1.1 with the scan enable hold ECO) and for `goldsinny_nnc_mask` (release 1.2 on it), 30 checks each (lock and frozen included, record not applicable with `--record`); release runs SIGNOFF PASS, 31 passed each |
 | 1.2 | 44caf63 | `release_1_2` | SIGNOFF PASS in both modes for `goldsinny_nnc_mask`, 29 checks, and for `goldsinny_nnc` rebuilt, 28 checks (lock not applicable in the build clone); release runs SIGNOFF PASS, 31 and 30 passed |
 | 1.1 | b29c18f | `release_1_1` | SIGNOFF PASS in both modes, 28 checks (lock not applicable in the build clone); release run SIGNOFF PASS, 30 passed |
 | 1.0 | aa09f1e | `release_1_0` | SIGNOFF PASS in both modes, 29 checks; release run SIGNOFF PASS, 30 passed |
 
-Release 1.3 times `scan_en` in mode `shift`. Up to release 1.2 the mode held it at 1 by case analysis, which made the port a constant, so its 5 ns budget timed nothing and no path from it was timed in either mode. The mode now leaves it free, and sign-off times its 7,177 paths to the scan enables of the flops and the test enables of the clock gates. On release 1.1's routed database one of them then missed hold, by 15.4 ps at SS and 6.4 ps at FF: the port's input buffer drives the scan enable of a flop clocked 55 ps after the mean clock arrival, from which the budget's minimum delay of 0 counts. The scan enable hold ECO (`eco/scan_en_hold.tcl`, `make scan-en-hold`) puts three hold buffers in front of the low scan enables, with every other cell where it was, and is the database that `goldsinny_nnc` now signs off, with a `[frozen]` table against release 1.1. The region mask ECO of release 1.2 now starts from it. `make` still rebuilds release 1.1's database in `build/flow`, bit for bit in this run. The hand-off gains Liberty views of mode `shift`, which carry the arcs of `scan_en`. The run started on a new machine from an empty build folder. The record is `runs/release_1_3.rst`, and `signoff/pending` is empty.
+Release 1.3 times `scan_en` in mode `shift`. Up to release 1.2 the mode held it at 1 by case analysis, which made the port a constant, so its 5 ns budget timed nothing and no path from it was timed in either mode. The mode now leaves it free, and sign-off times its 7,177 paths to the scan enables of the flops and the test enables of the clock gates. On release 1.1's routed database one of them then missed hold, by 15.4 ps at SS and 6.4 ps at FF: the port's input buffer drives the scan enable of a flop clocked 55 ps after the mean clock arrival, from which the budget's minimum delay of 0 counts. The scan enable hold ECO (`eco/scan_en_hold.tcl`, `make scan-en-hold`) puts three hold buffers in front of the low scan enables, with every other cell where it was, and is the database that `goldsinny_nnc` now signs off, with a `[frozen]` table against release 1.1. The region mask ECO of release 1.2 now starts from it. `make` still rebuilds release 1.1's database in `build/flow`, bit for bit in this run. The hand-off gains Liberty views of mode `shift`, which carry the arcs of `scan_en`. The run started on a new machine from an empty build folder. The release runs, `signoff run --release` of both configurations on a clean checkout of the release commit 251ab95 beside the locked files with that build, give **SIGNOFF PASS**, 31 passed each, the lock, frozen check and record included (not applicable: antenna, rebuilt, levels). The record is `runs/release_1_3.rst`, and `signoff/pending` is empty.
 
 | figure, sign-off unless named | `goldsinny_nnc` | `goldsinny_nnc_mask` |
 |---|---|---|
